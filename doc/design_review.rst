@@ -1,0 +1,207 @@
+=============
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had no part
+in it, working from the requirements alone. Each finding below was shown with a
+failing case. R1 to R24 are the results of that review, and R25 to R28 are cases
+found later by reading the architecture, with the same treatment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A stall rises while parent A's word is at the bank output. The frozen
+       issue stage still drives parent B's address, so the macro reads B and
+       A's word is lost, or the bank's output is unknown when B is in the
+       other bank.
+     - serious
+     - While stalled, each bank's address and enable and the work queue's read
+       address come from the stage-1 copy of the read in flight, so the read
+       repeats.
+     - ``+test=stall``, freeze assertions
+   * - R2
+     - A bank's job ends and fill writes a new pyramid into it, then a
+       descriptor without the flag reads the new pyramid or collides with the
+       fill.
+     - serious
+     - A bank stays current until the next flagged descriptor, jobs count on
+       their bank from admission, and fill writes only a bank that is neither
+       current nor counted.
+     - ``+test=banks``
+   * - R3
+     - A job rejected at setup, or culled at an interior level, writes no
+       leaf entry and never ends. After eight such jobs ``desc_ready`` stays
+       low.
+     - serious
+     - The parent that takes the outstanding count to zero always writes a
+       leaf entry with the end flag, with an empty mask if needed.
+     - ``+test=cull``
+   * - R4
+     - Every child used the whole triangle's bounds, so a hit triangle with a
+       flat map passed all 256 micro-triangles on.
+     - serious
+     - Each child's base bounds come from its own sub-triangle box, with the
+       part shared by a parent's children formed once per parent.
+     - ``+test=cull``, the reference model, cell count of the first synthesis
+   * - R5
+     - One micro-triangle per candidate beat gave 0.88 at four lanes, and base
+       setup at one job per 16 cycles gave 0.58 for a 9-parent job.
+     - serious
+     - One beat per leaf-level parent with a 4-bit mask, ray and base setup at
+       one job per 8 cycles or better, and a named throughput workload.
+     - ``+test=workload`` figure, lower-survival figure of ``+test=cull``
+   * - R6
+     - A core reset alone broke the pairing of rays and descriptors, and a
+       reset inside a descriptor or pyramid lost the framing.
+     - serious
+     - ``rst_core_n`` is shared with the traversal, fill and intersection
+       interfaces, which restart after it, and ``desc_info`` carries a
+       first-beat marker.
+     - ``+test=core_reset``
+   * - R7
+     - The first job was admitted before the configuration reached the core,
+       and after a core reset the core ran on reset values while the APB
+       registers held others.
+     - serious
+     - The core copy resets, the APB side resends every register after either
+       reset, writes wait for the resend, and admission waits for the
+       configuration.
+     - ``+test=core_reset``, ``+test=apb_reset``
+   * - R8
+     - A zero or subnormal dominant direction, or an overflowing scale, made
+       infinities that escaped the accept rule.
+     - serious
+     - A zero-containing dominant interval or any non-finite setup result
+       forces accept all, over the whole-job reject, and 0 times infinity
+       is 0.
+     - ``+test=special``
+   * - R9
+     - A 20-cycle stall on a parent in flight delays its survivors to about
+       cycle 30, past the 13-cycle bound.
+     - serious
+     - The bound is counted in unstalled cycles. Throttling issue so that the
+       stall never meets live work was not taken, because the required stall
+       would then have nothing to freeze.
+     - Latency assertion in every run, ``+test=latency``
+   * - R10
+     - An outline of 190 x 95 µm at 54% leaves 0.096 µm² per cell, less than
+       the flops alone need.
+     - serious
+     - The outline is derived from the flop count and the other cells' area.
+     - First synthesis, the floorplan script's utilization figure
+   * - R11
+     - A stall threshold of 0 freezes an empty block for good.
+     - minor
+     - The threshold is clamped to 1 to 127.
+     - ``+test=malformed``
+   * - R12
+     - An early ``fill_last``, or more levels than the pyramid holds, reads
+       unwritten words.
+     - minor
+     - Word counts per bank, at most 85 words, and such a job accepted whole
+       and counted.
+     - ``+test=malformed``
+   * - R13
+     - A levels field of 0 or 5 is undefined.
+     - minor
+     - The field holds L - 1 in two bits, so neither value can be expressed.
+     - None needed
+   * - R14
+     - Gated registers with a synchronous reset see no clock edge during
+       reset.
+     - minor
+     - The reset enables their clock gates.
+     - Four-state reset simulation
+   * - R15
+     - ``apb_pready`` was not defined during an APB reset.
+     - minor
+     - It is low while ``rst_apb_n`` is asserted.
+     - ``+test=apb_reset``
+   * - R16
+     - The reset-to-port paths were unbounded.
+     - minor
+     - The constraints bound them, with a written reason.
+     - func-mode timing of those paths
+   * - R17
+     - A stalled result stage writes its queue entry and updates its count
+       again in every stalled cycle.
+     - minor
+     - The result stage's writes and count updates freeze with it.
+     - ``+test=stall``, freeze assertions
+   * - R18
+     - Ray setup's write and base setup's read meet on the ray buffer's single
+       port.
+     - minor
+     - They are arbitrated, with the write first.
+     - ``+test=random +seed=1``
+   * - R19
+     - About 700 macro input pins need hold buffers and scan shift needs more,
+       beyond the growth allowed.
+     - minor
+     - About 15% growth from synthesis, measured at the first placement, sets
+       LANES.
+     - Cell count of the first placement
+   * - R20
+     - The clock insertion delay has little margin under 350 ps.
+     - minor
+     - SLVT or LVT clock buffers, and a measurement at the first clock tree.
+     - The clock insertion and skew report
+   * - R21
+     - Static IR drop at a 50 µm bump pitch is estimated near 3%.
+     - minor
+     - Judged at the slow corner, with the grid designed for it from the
+       first pass.
+     - Static IR drop at sign-off
+   * - R22
+     - A freed slot crossing from the candidate port to the ray port in one
+       cycle has about 150 ps for about 190 µm.
+     - minor
+     - It is registered.
+     - func-mode timing
+   * - R23
+     - Port registers must sit within sign-off's band around the mean clock
+       arrival.
+     - minor
+     - Stated as a clock tree goal.
+     - Sign-off's skew check at port registers
+   * - R24
+     - At three lanes two lanes would idle every other cycle, and at two lanes
+       the loop's reserve is two cycles, not three.
+     - minor
+     - Wording corrected.
+     - None needed
+   * - R25
+     - Fill overwrites a loaded pyramid that is still waiting for its flagged
+       descriptor, because that bank is neither current nor counted.
+     - serious
+     - A LOADED bank state. Fill starts only in an EMPTY bank with no jobs.
+     - ``+test=banks``
+   * - R26
+     - The order of a parent's four children within the triangle was not
+       defined, so a pyramid builder and the culler could disagree.
+     - serious
+     - The child cell mapping is defined for upright and inverted parents. A
+       check against a pyramid from the real pyramid builder cannot be made
+       here and stays open.
+     - ``+test=cull``, the reference model
+   * - R27
+     - APB writes hang when the APB reset ends while the core is still in
+       reset.
+     - serious
+     - Configuration writes complete into the APB-side copy while the core is
+       in reset, and the resend starts after the core's synchronized release.
+     - ``+test=apb_reset``
+   * - R28
+     - The scan ports are untimed if the clocks stay asynchronous in shift
+       mode.
+     - serious
+     - The clocks are asynchronous in func only, and synchronous in shift
+       with aligned rising edges.
+     - Shift-mode timing

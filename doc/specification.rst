@@ -1,0 +1,999 @@
+==========================
+Squamish-DSC specification
+==========================
+
+Squamish-DSC (top module ``dsc_culler``) is the displaced-shell culler of one
+ray-tracing unit. It sits between the traversal block on its west side and the
+intersection block on its east side. For every pair of a ray and a base
+triangle it walks the triangle's displacement pyramid, tests the hull of each
+child sub-triangle against the ray, and passes the surviving micro-triangles on
+as candidates. The block is one flat hard macro on ASAP7 with five SRAM macros.
+The datapath runs on ``clk_core`` at 1.1 GHz (0.909 ns) and the register file on
+``clk_apb`` at 100 MHz, asynchronous to it.
+
+The number of child-test lanes is the parameter ``LANES``. It is 2 by default,
+and 4 is also legal. At four lanes one parent (four child tests) is issued per
+cycle. At two lanes a parent is issued every other cycle and each lane tests two
+children in turn. Three lanes are not supported, because four children do not
+divide over three lanes.
+
+Ports, field layouts, registers and the outcome of requests that meet on one
+resource are specified in ``interface.rst``.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Module
+     - Function
+     - Estimated cells
+   * - ``dsc_ray_setup``
+     - Ray intake, conversion, dominant axis, directed dividers, ray buffer
+       write and port arbitration, slot free list. One ray every 8 cycles or
+       better.
+     - 6,000
+   * - ``dsc_base_setup``
+     - Descriptor intake and framing, ray buffer read, transform into ray
+       space, context write, admission. One job every 8 cycles or better.
+     - 12,000
+   * - ``dsc_context``
+     - Context table of 8 entries in clock-gated registers, read every cycle
+     - 5,500
+   * - ``dsc_parent``
+     - Part of the child base bounds shared by a parent's children, broadcast
+       with the context and pyramid word to every lane
+     - 4,000
+   * - ``dsc_fill``
+     - Fill intake, bank states and word counts, bank write
+     - 1,200
+   * - ``dsc_sequencer``
+     - Root queue, issue, work-queue push and pop, outstanding counts,
+       work-queue reservation, stall register
+     - 3,500
+   * - ``dsc_lane`` (one per lane)
+     - One child test per cycle
+     - 6,200 each
+   * - ``dsc_output``
+     - Leaf-queue pop, candidate beat, release of context, slot and
+       reservation
+     - 800
+   * - ``dsc_apb``
+     - Register file, counters, configuration transfer, synchronizers, reset
+       control
+     - 1,500
+   * - wrappers
+     - ``dsc_sram_ray``, ``dsc_sram_pyramid``, ``dsc_sram_queue``,
+       ``dsc_clock_gate``, ``dsc_sync``
+     - 500
+
+The estimate is 47,500 cells after synthesis at two lanes and 60,000 at four.
+
+Jobs
+====
+
+A job is one ray tested against one base triangle. Rays and descriptors pair by
+position, so the n-th ray accepted belongs to the n-th complete descriptor. Ray
+setup converts each ray, writes it into a free slot of the ray buffer (64 slots)
+and queues the slot number in arrival order. Base setup takes the next complete
+descriptor and the slot at the head of that queue, reads the ray word, computes
+the job's operands and writes them into a free entry of the context table
+(8 entries).
+
+In the same cycle as the context write, base setup binds or counts a pyramid
+bank and pushes the job's root into the root queue (8 entries). This cycle is
+the job's admission. It needs a free context, a ray in the queue, the
+configuration received after the last reset, and a bank as described under
+Pyramid banks. ``CONTROL.ACCEPT_ALL`` is sampled at admission and kept in the
+context, so a configuration change takes effect at a job boundary.
+
+The pyramid of a base triangle with L levels (1 to 4) has ``(4^L - 1)/3``
+parent words, 85 at four levels, stored as an implicit 4-ary tree. Parent p has
+the children ``4p+1`` to ``4p+4``, child c being ``4p+1+c``, and word p holds the
+11-bit UNORM minimum and maximum displacement of those four children. Parents
+are at levels 0 to L - 1. Those at level L - 1 are leaf-level parents, and their
+children are the ``4^L`` micro-triangles.
+
+A root leaves the root queue, and any other parent leaves the work queue, at
+issue. It is tested in the culling loop and retires in the result stage.
+
+* An interior parent with a non-empty survivor mask pushes one work-queue entry
+  (context, first child ``4p+1``, mask). Each surviving child is later issued as
+  a parent.
+* A leaf-level parent writes a leaf-queue entry (context, parent, mask) when its
+  mask is not empty.
+* Each job keeps an outstanding count. It is 1 at admission and changes at every
+  retirement by the number of surviving children of an interior parent, minus
+  one.
+* The parent that takes the count to zero always writes a leaf-queue entry with
+  the end flag. Its mask is empty if that parent is an interior one.
+
+The output stage turns each leaf-queue entry into one candidate beat. When the
+job's end beat is accepted, its context, its ray slot and its work-queue
+reservation are released.
+
+Job modes
+---------
+
+Every job runs in one of three modes, fixed at admission.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Mode
+     - Condition
+     - Effect
+   * - accept all
+     - The job is special (see Base setup), ``CONTROL.ACCEPT_ALL`` is set, no
+       bank is current, or the bank holds fewer words than ``(4^L - 1)/3``
+     - Every child of every parent survives. No pyramid word is read.
+   * - reject all
+     - Not accept all, and the job's t-interval lies behind the origin or
+       beyond t-max
+     - Every child of the root is rejected, so the root ends the job.
+   * - normal
+     - Otherwise
+     - Every child is tested.
+
+Accept all overrides reject all. A job of either forced mode still issues its
+root, so its end takes the normal path. ``JOBS_SPECIAL``, ``ERR_PYRAMID`` and
+``JOBS_REJECTED`` each count their own condition, so one job can be counted in
+both of the first two.
+
+Arithmetic
+==========
+
+The reference model is written from this section and is bit-exact with the RTL
+in every field named here.
+
+Internal float
+--------------
+
+Values are held in a 19-bit float with the exponent range of FP32 and an 11-bit
+significand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [18]
+     - Sign
+   * - [17:10]
+     - Biased exponent e, bias 127
+   * - [9:0]
+     - Fraction f, with a hidden leading 1
+
+For e from 1 to 254 the value is ``(-1)^s * 1.f * 2^(e-127)``. The encoding with
+e = 0 is zero. Every zero that an operation produces is +0 (all bits 0), and a
+-0 input is treated as zero. The encoding with e = 255 is non-finite, infinity
+when the fraction is 0 and NaN otherwise. There are no subnormals. The largest
+finite value is ``(2 - 2^-10) * 2^127`` (max below) and the smallest normal is
+``2^-126``. An interval is 38 bits, the upper bound in [37:19] and the lower
+bound in [18:0].
+
+Rounding
+--------
+
+Every operation takes the exact real result and rounds it to 11 significant
+bits, toward minus infinity (RD) for a lower bound and toward plus infinity (RU)
+for an upper bound. Results outside the normal range are then replaced as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Exact result x
+     - RD
+     - RU
+   * - x = 0
+     - +0
+     - +0
+   * - 0 < x < 2^-126
+     - +0
+     - 2^-126
+   * - -2^-126 < x < 0
+     - -2^-126
+     - +0
+   * - x > max after rounding
+     - +max
+     - +infinity
+   * - x < -max after rounding
+     - -infinity
+     - -max
+
+Zero times infinity is 0. This case does not reach a result, because a
+non-finite setup value makes the job special.
+
+An FP32 input v enters as the interval ``[RD(v), RU(v)]``. A NaN or infinity
+becomes non-finite and marks its job special. An FP32 subnormal is a tiny
+value under the underflow rows above, and a normal value is rounded to 11
+significant bits in each direction.
+
+Interval operations
+-------------------
+
+For intervals ``a = [al, ah]`` and ``b = [bl, bh]``:
+
+* add: ``[RD(al + bl), RU(ah + bh)]``
+* subtract: ``[RD(al - bh), RU(ah - bl)]``
+* multiply: the lower bound is the least RD of the four endpoint products, the
+  upper bound the greatest RU of the four
+* divide by c, which must not contain zero:
+
+  - c > 0: lower is ``RD(al/ch)`` if al >= 0, else ``RD(al/cl)``. Upper is
+    ``RU(ah/cl)`` if ah >= 0, else ``RU(ah/ch)``.
+  - c < 0: lower is ``RD(ah/ch)`` if ah >= 0, else ``RD(ah/cl)``. Upper is
+    ``RU(al/cl)`` if al >= 0, else ``RU(al/ch)``.
+
+* hull of several intervals: the least lower bound and the greatest upper bound
+
+Comparisons are on values, and +0 equals -0.
+
+A UNORM code k (0 to 2047) stands for ``k/2047``. Code 0 gives [0, 0], code
+2047 gives [1, 1], and any other code gives ``[RD(k/2047), RU(k/2047)]``, whose
+bounds are one ulp apart. A child's displacement interval H takes the lower
+bound of its minimum code and the upper bound of its maximum code. A child whose
+minimum code is above its maximum is tested with that H all the same.
+
+Ray setup
+---------
+
+The dominant axis kz is the index of the largest ``|d|``, found by comparing
+bits [30:0] of the three FP32 direction components as unsigned integers, with
+ties going to the lowest index. Then ``kx = (kz + 1) mod 3`` and
+``ky = (kz + 2) mod 3``. With ``[dz]`` the interval of ``d[kz]``, the shear
+constants are ``Sx = [d[kx]] / [dz]``, ``Sy = [d[ky]] / [dz]`` and
+``Sz = [1, 1] / [dz]``. When ``[dz]`` contains zero (a zero or subnormal
+dominant component) the divisions are skipped, their results are 0 and the ray
+is special. The stored t-max is ``RU(t-max)``.
+
+A ray is special when any of its seven FP32 inputs (origin, direction, t-max) is
+non-finite, when ``[dz]`` contains zero, or when Sx, Sy or Sz is non-finite.
+
+.. list-table:: Ray buffer word (one slot)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [95:0]
+     - Origin x, y, z, FP32 as received, x lowest
+   * - [114:96], [133:115]
+     - Sx lower, upper
+   * - [152:134], [171:153]
+     - Sy lower, upper
+   * - [190:172], [209:191]
+     - Sz lower, upper
+   * - [228:210]
+     - t-max, rounded up
+   * - [230:229]
+     - kz
+   * - [231]
+     - Special
+   * - [255:232]
+     - Ray ID
+
+Base setup
+----------
+
+Base setup converts the vertices ``v_i`` and direction vectors ``d_i``
+(i = 0 to 2), the displacement scale and bias, and the ray origin o. The
+operations below are done in the order written, every one of them an interval
+operation.
+
+::
+
+   q_i[k]  = ([v_i[k]] + [bias] * [d_i[k]]) - [o[k]]    for k = 0..2
+   w_i[k]  = [scale] * [d_i[k]]
+   x_i     = q_i[kx] - Sx * q_i[kz]
+   y_i     = q_i[ky] - Sy * q_i[kz]
+   dx_i    = w_i[kx] - Sx * w_i[kz]
+   dy_i    = w_i[ky] - Sy * w_i[kz]
+
+   P0 = (x_0, y_0)
+   E1 = (x_1 - x_0, y_1 - y_0)
+   E2 = (x_2 - x_0, y_2 - y_0)
+   DX = hull(dx_0, dx_1, dx_2)
+   DY = hull(dy_0, dy_1, dy_2)
+
+   z'_i = q_i[kz] + w_i[kz]
+   Z    = hull(q_0[kz], q_1[kz], q_2[kz], z'_0, z'_1, z'_2)
+   T    = Sz * Z
+
+Within each line, a product is formed before the sum or difference that uses
+it.
+
+A job is special when its ray is special, when any FP32 input of its descriptor
+is non-finite, or when any result above (q, w, x, y, dx, dy, P0, E1, E2, DX, DY,
+z', Z, T) is non-finite. A job that is not accept all is rejected whole when
+``T.upper < 0`` or ``T.lower > t-max``.
+
+.. list-table:: Context entry, packed from bit 0 upward
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Field
+     - Bits
+     - Notes
+   * - Ray ID, base triangle ID
+     - 24, 24
+     -
+   * - Ray slot
+     - 6
+     -
+   * - Levels, L - 1
+     - 2
+     -
+   * - Bank
+     - 1
+     -
+   * - Mode
+     - 2
+     - 0 normal, 1 accept all, 2 reject all
+   * - P0.x, P0.y, E1.x, E1.y, E2.x, E2.y, DX, DY
+     - 38 each
+     - Intervals
+
+The entry is 363 bits wide.
+
+Child test
+----------
+
+Each node of the tree has a level l (the root is at level 0), a cell (i, j)
+with ``0 <= i, j < 2^l`` and an orientation, upright or inverted. In barycentric
+coordinates, u being the weight of vertex 1 and v that of vertex 2, an upright
+cell (i, j) has the corners (i, j), (i+1, j) and (i, j+1) scaled by ``2^-l``,
+and an inverted cell has (i+1, j), (i, j+1) and (i+1, j+1). The root is the
+upright cell (0, 0).
+
+.. list-table:: Child cell mapping, parent cell (i, j) at level l, children at level l+1
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Child
+     - Upright parent
+     - Inverted parent
+   * - c0
+     - (2i, 2j) upright, corner at vertex 0
+     - (2i+1, 2j+1) inverted, corner opposite vertex 0
+   * - c1
+     - (2i, 2j) inverted, centre
+     - (2i+1, 2j+1) upright, centre
+   * - c2
+     - (2i+1, 2j) upright, corner toward vertex 1
+     - (2i, 2j+1) inverted, corner toward vertex 2
+   * - c3
+     - (2i, 2j+1) upright, corner toward vertex 2
+     - (2i+1, 2j) inverted, corner toward vertex 1
+
+A pyramid builder must use the same mapping, because a mask bit and a word's
+child field are tied to it.
+
+A child at level l' with cell (ci, cj) lies in the box
+``u in [u0, u1] = [ci, ci+1] * 2^-l'`` and ``v in [v0, v1] = [cj, cj+1] * 2^-l'``.
+Its x interval is formed in this order, and its y interval alike from P0.y,
+E1.y, E2.y and DY.
+
+::
+
+   U.lower = RD(u0 * E1.x.lower) if E1.x.lower >= 0 else RD(u1 * E1.x.lower)
+   U.upper = RU(u1 * E1.x.upper) if E1.x.upper >= 0 else RU(u0 * E1.x.upper)
+   V       = [v0, v1] * E2.x, in the same way
+   S       = P0.x + U
+   B       = S + V
+   D.lower = RD(DX.lower * H.lower) if DX.lower >= 0 else RD(DX.lower * H.upper)
+   D.upper = RU(DX.upper * H.upper) if DX.upper >= 0 else RU(DX.upper * H.lower)
+   X       = B + D
+
+The child is rejected when ``X.lower > 0``, ``X.upper < 0``, ``Y.lower > 0`` or
+``Y.upper < 0``. S depends only on ci, so the parent stage can form it once for
+the children that share it. The box corners are dyadic, so U and V need only a
+small integer multiply and an exponent shift before rounding.
+
+Culling loop
+============
+
+Cycle numbers count from the cycle in which the issue registers drive a
+parent's pyramid read at the bank's macro pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Issue. Node address and chip enable at the bank's pins, context index
+       and node registered.
+   * - 1
+     - Pyramid read, context table read, parent base bounds started
+   * - 2 to 3
+     - Parent base bounds finished and broadcast to the lanes, pyramid word
+       held
+   * - 4
+     - Lane input register, UNORM conversion, bound selection
+   * - 5
+     - Child base bounds, displacement multiply
+   * - 6 to 7
+     - Directed adds
+   * - 8
+     - Zero test
+   * - 9
+     - Survivor mask registered. Sequencer builds the entry and updates the
+       outstanding count.
+   * - 10
+     - Work-queue or leaf-queue write at the macro pins
+
+At two lanes the parent is issued in two consecutive cycles, children 0 and 1
+first, and its entry is written in cycle 11.
+
+Latency bound
+-------------
+
+A parent's work-queue or leaf-queue write reaches the macro pins no later than
+cycle 13, counting only cycles in which the stall is not asserted. The stall
+freezes every stage, so a stalled parent keeps its place and the bound is
+counted in unstalled cycles. Without back-pressure the bound holds in clock
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - LANES
+     - Write in cycle
+     - Bound
+     - Spare cycles
+   * - 4
+     - 10
+     - 13
+     - 3
+   * - 2
+     - 11
+     - 13
+     - 2
+
+The spare cycles are the reserve for duplicated broadcast registers and stage
+boundaries moved after placement. By the circuit duplication law and the
+time-invariance laws of "Elementary Microarchitecture Algebra" (sections
+"Circuit Duplication Law", "Time-Invariance Laws" and "Retiming the
+Pipeline"), a cloned register or a register moved across combinational logic
+keeps the cycle behaviour when the moved register keeps its stall enable. The
+equivalence checker proves each such change against the RTL. The bound is
+asserted in the sequencer in every run, and the bench run ``+test=latency``
+checks the end-to-end arrival of candidates.
+
+Flow control
+============
+
+The ray, descriptor, fill and candidate ports are valid/ready streams. Inside
+the block the work queue can never fill, because of the reservation, and the
+only back-pressure into the loop is the stall from the leaf queue.
+
+Work-queue reservation
+----------------------
+
+A job of L levels has ``(4^(L-1) - 1)/3`` interior parents, and each pushes at
+most one work-queue entry. A root is issued only when that many of the 128
+entries can be reserved, and the reservation is released with the job's end
+beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Reserved entries
+     - 0
+     - 1
+     - 5
+     - 21
+
+Six four-level jobs reserve 126 entries, so six can be in flight at once, and a
+seventh would need 147.
+
+Stall
+-----
+
+The leaf queue is 128 entries deep. Its occupancy O is a register, and the stall
+register S is set in cycle n + 1 when O in cycle n is at or above the threshold
+T. A queue write can happen in a cycle only while S is low, because the stall
+freezes the result stage with its queue writes and count updates. If O is
+T - 1 in cycle n, writes can follow in cycles n and n + 1, and S is high from
+cycle n + 2. The occupancy therefore reaches at most T + 1, and ``T + 1 <= 128``
+gives the safe maximum of 127. A threshold of 0 would stall an empty block for
+good, so written values are clamped to 1 to 127. The reset value is 112.
+
+The stall register is cloned once per lane and once for the sequencer, each
+clone computed from the same registered occupancy. In the cycle it is asserted
+it freezes issue, the parent stage, every stage of every lane, the result stage
+and root issue. The lanes have no skid buffers. Ray and base setup, intake,
+fill, the output stage and the APB side keep running. Each frozen stage sits
+behind its own clock gate, whose enable includes the stall.
+
+While the stall is asserted, each bank's address and chip enable, and the work
+queue's read address, are driven from the stage-1 copy of the read in flight.
+The macro repeats that read, so its output stays valid across the stall. A
+repeated pyramid read returns the same word, because fill never writes a bank
+that a job uses.
+
+Throughput
+----------
+
+The named throughput workload is run by ``+test=workload``, which prints
+``FIGURE child_tests_per_lane_cycle``, the child tests divided by LANES times
+the cycles of its sustained window. The goal is at least 0.95.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Property
+     - Workload
+   * - Jobs
+     - 256, every one with four-level pyramids
+   * - Survivors
+     - About two of the four children of every parent, at every level
+   * - Pyramid reuse
+     - 16 consecutive descriptors per pyramid, the first one flagged
+   * - Ports
+     - Rays, descriptors and fill words offered every cycle, ``cand_ready``
+       always high, threshold at its reset value
+   * - Window
+     - From the root issue of the 16th job to the root issue of the 240th
+
+At two survivors per parent a job has 1, 2, 4 and 8 parents on its four levels,
+15 in all, and sends 8 candidate beats. The sustained rate is one parent per
+cycle at four lanes and one per two cycles at two lanes, argued as follows.
+
+*Loop latency.* A parent's entry is written in cycle 10 at four lanes. The work
+queue is read in cycle 11, its data is valid in cycle 12, and a child can be
+issued in cycle 13. The loop latency R is therefore 13 cycles at four lanes and
+14 at two.
+
+*Job residence.* A job's levels follow each other at intervals of R, and its
+eight leaf-level parents take 8 issue slots at four lanes and 16 at two. With
+the leaf write and about three cycles to the end beat, a job stays in flight
+about 60 cycles at four lanes and about 70 at two.
+
+*Jobs in flight.* By Little's law, the jobs in flight equal the job rate times
+the residence. One parent per cycle needs a job every 15 cycles, which gives
+60/15 = 4 jobs in flight at four lanes. One parent per two cycles needs a job
+every 30 cycles, which gives 70/30, about 2.3 jobs, at two lanes. The
+reservation admits six four-level jobs, and the 8 contexts and 64 ray slots
+admit more, which leaves a margin of 1.5 at four lanes and 2.6 at two. The six
+jobs are staggered, so the narrow top levels of some overlap the wide bottom
+levels of others.
+
+*Supply.* Base setup needs one job every 15 or 30 cycles against its one every
+8 cycles, and the candidate port carries at most 8 beats in 15 cycles. Fill is
+the tighter supply. With N descriptors per pyramid, the pyramid in the other
+bank gives 15N cycles of work at four lanes and 30N at two. Within that time the
+bank must drain and be refilled. Its last job ends one residence after its
+admission, which with six jobs in flight is at most 6 x 15 = 90 cycles at four
+lanes and 6 x 30 = 180 at two, and the 85 words then take 85 cycles. So N must
+be at least (90 + 85)/15, about 12, at four lanes and (180 + 85)/30, about 9,
+at two. The workload uses 16.
+
+At one survivor per parent a job holds a single parent in the loop at a time,
+and the six-job limit gives about 6/13 of a parent per cycle at four lanes. The
+bench run ``+test=cull`` reports that figure, which is not held to the goal.
+
+Pyramid banks
+=============
+
+The two pyramid macros are the banks. Fill writes pyramids into them
+alternately, bank 0 first after reset, and the k-th pyramid on the fill port
+belongs to the k-th descriptor that sets the new-pyramid flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - State
+     - Meaning
+   * - EMPTY
+     - No pyramid, or released by a later bind
+   * - LOADING
+     - First word accepted, ``fill_last`` not yet seen
+   * - LOADED
+     - Pyramid complete and waiting for its flagged descriptor
+   * - CURRENT
+     - Bound by the latest flagged descriptor
+
+Each bank also keeps its word count (at most 85) and the count of jobs using it.
+The rules are:
+
+* Fill starts a pyramid only in an EMPTY bank whose job count is 0 and whose
+  turn it is. Otherwise ``fill_ready`` stays low. A LOADED or CURRENT bank is
+  never written.
+* ``fill_last`` moves the bank from LOADING to LOADED. Words beyond the 85th are
+  dropped and counted, and the word count stays 85.
+* A flagged descriptor binds the oldest LOADED bank at its admission, which
+  waits for one. The bank becomes CURRENT and the bank that was CURRENT becomes
+  EMPTY. The released bank keeps its job count until its last job ends.
+* A descriptor without the flag uses the CURRENT bank. When no bank is
+  CURRENT, the job is accept all and counted in ``ERR_PYRAMID``.
+* A job whose L needs more words than the bank holds is accept all and counted
+  in ``ERR_PYRAMID``, so no unwritten word is ever read.
+* The flag always binds, whatever the job's mode, to keep the pairing of
+  pyramids and descriptors.
+* Every job that has a bank counts on it from admission to its end beat.
+
+This cannot deadlock. A waiting flagged descriptor needs the next pyramid, which
+fill can always load, because the older of the two pyramids is released first
+and its jobs end without further input.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Clock
+     - func
+     - shift
+     - Notes
+   * - ``clk_core``
+     - 0.909 ns
+     - 10 ns
+     - Datapath, macros, counters, core side of the crossings
+   * - ``clk_apb``
+     - 10 ns
+     - 10 ns
+     - Register file and APB side of the crossings
+
+In func mode the two clocks are asynchronous. In shift mode they are
+synchronous, with the same 10 ns period and rising edges aligned at the ports,
+so the scan ports and chains of both clocks are timed.
+
+Configuration writes reach the core by a four-phase request and acknowledge
+handshake over two-flop synchronizers (``dsc_sync``), and the data is held
+until it is acknowledged. Counter reads take a snapshot by the same handshake
+in the other direction. The APB side also sees a synchronized copy of the core
+reset. Signals that cross from the candidate side to the ray side of the block,
+such as a freed slot, are registered.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_apb_n`` are active low. Assertion is asynchronous and
+release is synchronized by two flops in the reset's own domain. Registers
+outside the reset synchronizers use a synchronous reset or none, because the
+kit's scan flops have no asynchronous reset. A clock gate whose registers have a
+synchronous reset is enabled while that reset is asserted.
+
+``rst_core_n`` is the ray-tracing unit's core reset. It is shared with the
+traversal block, the L1 fill source and the intersection block, which restart
+their streams after it, so the positional pairing of rays, descriptors and
+pyramids holds across a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n`` alone
+     - Clears every job, context, ray slot, queue pointer, outstanding count,
+       reservation, bank state and word count, the stall register, the
+       counters and the core copy of the configuration. SRAM contents are kept.
+       The ray, descriptor and fill ports refuse transfers and ``cand_valid`` is
+       low from the assertion until the release is synchronized. The APB side
+       keeps its registers. After the release the APB side sends the whole
+       configuration again, and admission waits until it has arrived.
+   * - ``rst_apb_n`` alone
+     - Returns the APB-side registers to their reset values and holds
+       ``apb_pready`` low. The core keeps running on its configuration copy
+       until the resend that follows the release replaces it with the reset
+       values. Until then the core copy holds either its earlier value or the
+       value of a transfer that the reset interrupted, never a mix of the two.
+   * - Both
+     - Both effects. The single resend follows the later of the two
+       synchronized releases.
+
+The minimum assertion length covers the handshake. A signal that crosses
+between the clocks takes up to four periods of the receiving clock before the
+receiving logic acts on it: up to one period until the next edge, two for the
+synchronizer and one for the register that acts on it. A reset must last until
+the handshake is idle on both sides, which takes one crossing into each domain.
+In the worst case, during a transfer, the reset domain's request or
+acknowledge falls, crosses into the other domain, and the other side's answer
+crosses back. So each reset must be asserted for at least
+``4 x 10 ns + 4 x 0.909 ns = 43.6 ns``, which is 44 ns. The same length
+covers the reset's own two synchronizer flops and the core-reset copy seen by
+the APB side.
+
+Test
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+   * - func
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+
+Scan is full. Every flip-flop except the reset synchronizers is a mux-D scan
+flop, swapped after floorplan and stitched by location after global placement
+into eight chains. Chains 0 to 6 are on ``clk_core`` and chain 7 is on
+``clk_apb``, each on the scan port bit of its number. ``scan_out`` is 0 in the
+RTL and is driven by the chains once they are stitched. No chain ends on the
+first stage of a synchronizer. ``scan_mode`` bypasses the reset synchronizers,
+and ``scan_en`` drives the test enable of every clock gate, so every gated
+register shifts.
+
+Clock gates (``dsc_clock_gate``, the kit's latch-based ICG) sit on each lane
+stage, the parent stage, each context entry, the frozen sequencer stages and
+each stage of the setup units. The enable of a frozen stage's gate is low while
+the stall is asserted. Every gate is open while its stage is in reset and while
+``scan_en`` is high.
+
+Memories
+========
+
+All five macros sit behind wrappers. Read data is valid in the cycle after a
+read (enable high, write low) and is unknown after a cycle without a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 13 17 18 12
+
+   * - Use
+     - Macro
+     - Words x bits
+     - Size (µm)
+     - Wrapper
+     - Power for IR
+   * - Ray buffer
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 33.25 x 46.8
+     - ``dsc_sram_ray``
+     - 3 mW
+   * - PYR0, PYR1
+     - ``fakeram_256x128``
+     - 256 x 128
+     - 16.72 x 84.0
+     - ``dsc_sram_pyramid``
+     - 3 mW each
+   * - Work queue, leaf queue
+     - ``fakeregfile_128x64``
+     - 128 x 64
+     - 8.36 x 33.6
+     - ``dsc_sram_queue``
+     - 1.5 mW each
+
+The ray buffer has one port, shared by ray setup's write and base setup's read.
+The queues have one write port and one read port each. A pyramid bank uses
+words 0 to 84 only. The macros are abstract models, so their timing and the
+power figures above are estimates.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle twice as wide as it is high, at 54% starting
+utilization, and its area is (standard-cell area + macro area) / 0.54. The
+macros take 2 x 1,404.5 + 1,556.1 + 2 x 280.9 = 4,926.9 µm². The estimate
+assumes about 7,000 scan flops at 0.36 µm² and 0.09 µm² for each other cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Estimate
+     - LANES = 2
+     - LANES = 4
+   * - Cells after synthesis
+     - 47,500
+     - 60,000
+   * - Standard-cell area
+     - 6,165 µm²
+     - 7,290 µm²
+   * - Core area at 54%
+     - 20,541 µm²
+     - 22,624 µm²
+   * - 2:1 outline
+     - 202.7 x 101.3 µm
+     - 212.7 x 106.4 µm
+   * - Outline used until the first synthesis
+     - 205 x 102 µm
+     - 215 x 108 µm
+
+The height must also hold a pyramid macro (84.0 µm) over the strip of about
+18 µm under it, which 102 µm does. Scan insertion keeps the cell count, and hold
+buffers on about 700 macro input pins, scan-shift hold buffers, the clock tree
+and repair add about 15%, which gives about 55,000 placed cells at two lanes and
+69,000 at four. LANES is the value whose placed count comes nearest 50,000.
+
+The outline is set from the first synthesis with the formula above, recorded in
+runs/, and frozen at RTL freeze.
+
+.. list-table:: Outline from the first synthesis
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - LANES
+     - from the first synthesis
+   * - Cells after synthesis
+     - from the first synthesis
+   * - Flip-flops
+     - from the first synthesis
+   * - Standard-cell area
+     - from the first synthesis
+   * - Outline (width x height)
+     - from the first synthesis
+   * - Cells after the first placement
+     - from the first placement
+
+Placement
+---------
+
+The block is laid out from west to east in the order of its data flow.
+
+1. West band. Ray setup at the ray pins in the north-west, descriptor intake
+   below it and base setup in the middle. The ray buffer (``fakeram7_64x256``,
+   MY, pins east) is on the south edge, set back from the west edge so that the
+   whole west edge stays free for pins.
+2. PYR0 (``fakeram_256x128``, MY, pins east), flush with the north edge.
+3. Lane column, between the two pyramid macros, whose pins face it. Issue and
+   fill intake sit at the top beside the macros' address and write pins, under
+   the fill pins. The context table and the parent stage are on the column's
+   west side. The lanes fill the rest, lowest beside the macros' read pins.
+4. PYR1 (``fakeram_256x128``, R0, pins west), flush with the north edge.
+5. East band. The sequencer, the work queue and the leaf queue
+   (``fakeregfile_128x64``, R0, pins west, against the east edge at its north
+   and south ends), and the output stage at the candidate pins between them.
+
+The strip under the pyramid macros carries the broadcast and survivor wires
+and holds the APB block and the synchronizers near the south pins. Base setup
+writes the context table once per job across PYR0, and survivor entries cross
+PYR1 on M5 to M7.
+
+Every macro has its signal pins on its left edge, as 24 nm squares on M4. In R0
+they face west and in MY east, and each macro is turned so that they face the
+logic that uses them. A rotated macro would put the M4 pins on a horizontal
+edge, where they could be reached only by vias into the macro's obstruction, so
+macros are placed in R0 or MY only.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 34
+
+   * - Edge
+     - Groups
+     - Pins
+     - Layers
+   * - West
+     - ray, descriptor
+     - 420
+     - M4, M6
+   * - North
+     - fill
+     - 131
+     - M5, M7
+   * - East
+     - candidate
+     - 67
+     - M4, M6
+   * - South
+     - APB, scan, clocks and resets, with ``clk_core`` at the middle
+     - 103
+     - M5, M7
+
+Power grid
+----------
+
+Standard-cell rows have M1 rails with M2 over them. M5 and M6 straps cover the
+whole core and the macros, where the M5 straps reach the macros' M4 supply
+pins. An M8 and M9 mesh forms the block's supply pins. M7 carries signals and
+via stacks only, and signals are routed on M1 to M7.
+
+Static IR drop must stay within 3% per rail at the slow corner, which is
+18.9 mV on VDD and on VSS at 0.63 V. It is computed with the macro powers in the
+memory table and the cell activity of ``+test=workload``, with feed points at
+the supply bumps of the parent over the block. Until the chip's bump map is
+known the bumps are taken at a 50 µm pitch, about eight over the block.
+
+Timing
+======
+
+Timing is closed at the slow corner (SS, 0.63 V, 100 °C) with 5% OCV, and hold
+also at the fast corner. The setup uncertainty is 27 ps and the hold
+uncertainty 8 ps on both clocks, which leaves 882 ps of every ``clk_core``
+cycle for clock-to-output, logic and setup.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 12 16 30
+
+   * - Ports
+     - Edge
+     - Clock
+     - External delay
+     - Share inside the block
+   * - ``ray_*``, ``desc_*``
+     - west
+     - ``clk_core``
+     - 364 ps
+     - 909 - 364 - 27 = 518 ps
+   * - ``fill_*``
+     - north
+     - ``clk_core``
+     - 500 ps
+     - 909 - 500 - 27 = 382 ps
+   * - ``cand_*``
+     - east
+     - ``clk_core``
+     - 364 ps
+     - 518 ps
+   * - ``apb_*``, and ``scan_*`` in shift
+     - south
+     - ``clk_apb``
+     - 5 ns
+     - 10 - 5 - 0.027 = 4.973 ns
+
+The external delays apply to inputs and outputs alike, with a minimum of 0 for
+hold. They are referred to the clock at the neighbouring blocks' registers,
+whose trees are balanced with this one. A port path is therefore charged only
+with the offset of its port register from the mean clock arrival, and port
+registers are kept within sign-off's band around it. In shift mode the
+``clk_core`` chains are timed against the same 5 ns, because the clocks are
+aligned.
+
+The timing exceptions are these.
+
+* In func mode the two clocks are asynchronous. Paths between them start at a
+  register that is held while its request is up, or end at a synchronizer, and
+  are bounded to 0.909 ns of data path delay, so the held data settles before
+  the receiving side samples it.
+* The paths from ``rst_core_n`` to ``ray_ready``, ``desc_ready``,
+  ``fill_ready`` and ``cand_valid`` are bounded to the share of their edge
+  (518 ps west and east, 382 ps north), so that the ports fall within the
+  cycle in which the shared reset reaches the neighbouring blocks. The path
+  from ``rst_apb_n`` to ``apb_pready`` is bounded to 4.973 ns, so that no APB
+  transfer completes after the APB reset has been asserted.
+* The reset ports are not timed to the reset synchronizers, whose release is
+  resynchronized there.
+
+Clock tree
+----------
+
+The ``clk_core`` tree is built from the middle of the south edge with SLVT or
+LVT buffers and routed on M5 to M7. Its insertion delay is at most 350 ps,
+to balance with the traversal and intersection blocks, and its skew at most
+80 ps, at both corners and over every sink including the macro clock pins. The
+design targets are 300 ps and 50 ps. The broadcast and stall trees must fit in
+their cycle without help from skew. SLVT cells may be at most 32% of all
+cells, and LVT is unrestricted.
+
+Two project scripts report the insertion delay and skew at both corners
+against these limits, and list every stall-to-enable path of every stage with
+its slack.
