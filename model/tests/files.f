@@ -1,0 +1,2 @@
+../dsc_model_pkg.sv
+dsc_model_test.sv
