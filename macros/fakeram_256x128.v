@@ -1,0 +1,25 @@
+module fakeram_256x128 (
+  output reg [127:0] rd_out,
+  input [7:0] addr_in,
+  input we_in,
+  input [127:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [127:0] memory [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+  end
+
+  // x after any cycle without a read, to expose logic that relies on a held word
+  always @(posedge clk) begin
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+    else
+      rd_out <= {128{1'bx}};
+  end
+
+endmodule
