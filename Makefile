@@ -1,0 +1,143 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+TOP := dsc_culler
+LANES ?= 2
+
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_PACKAGES := rtl/dsc_pkg.sv rtl/dsc_fp_pkg.sv
+RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+endif
+
+SYNTH_DIR ?= build/synth/lanes$(LANES)
+NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+FLOW_DIR ?= build/flow
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_SETTINGS := flow/settings.tcl
+
+include tools/equivalence.mk
+
+.PHONY: synth counts floorplan pdn place report image early clean-flow
+.DELETE_ON_ERROR:
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+	mkdir -p $(@D)
+	LANES=$(LANES) SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SDC=constraints/func.sdc \
+	  THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  /usr/bin/time -f '%e s' -o $(@D)/synth.time $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	cat $(@D)/cell_counts.txt
+
+counts:
+	$(MAKE) synth LANES=2
+	$(MAKE) synth LANES=4
+
+# layout stages, each from the database of the one before
+define stage
+	mkdir -p $(FLOW_DIR)/logs
+	NETLIST=$(NETLIST) INPUT_DB=$(2) OUTPUT=$@ FLOW_DIR=$(FLOW_DIR) \
+	  /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/$(1).time \
+	  $(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS)
+	$(call stage,floorplan,)
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+	$(call stage,pdn,$<)
+
+$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
+	$(call stage,scan_swap,$<)
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan_swap.odb flow/place.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+	$(call stage,place,$<)
+
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS)
+	$(call stage,scan_stitch,$<)
+
+$(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_SETTINGS)
+	$(call stage,detail_place,$<)
+
+$(FLOW_DIR)/6_detail_place.def: $(FLOW_DIR)/6_detail_place.odb
+$(FLOW_DIR)/6_detail_place.v: $(FLOW_DIR)/6_detail_place.odb
+
+$(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/6_detail_place.odb flow/report.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+	$(call stage,report,$<)
+
+$(FLOW_DIR)/placement.png: $(FLOW_DIR)/6_detail_place.def flow/image.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/image.time \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/image.log; exit 1; }
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/reports/summary.txt $(FLOW_DIR)/placement.png
+report: $(FLOW_DIR)/reports/summary.txt
+image: $(FLOW_DIR)/placement.png
+
+early: $(FLOW_DIR)/6_detail_place.def
+	signoff run signoff/$(TOP).toml --early $< --out build/signoff_early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+.PHONY: ci signoff-function check-placed check-floorplan check-floorplan-selftest
+
+CI_STEPS := signoff-function place check-placed equivalence early check-floorplan check-floorplan-selftest
+
+# Every step runs even after one fails, so that a landing shows all of its faults at once.
+ci:
+	mkdir -p build/ci
+	rm -f build/ci/steps.txt
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "pass $$step" >> build/ci/steps.txt; \
+	  else \
+	    echo "fail $$step" >> build/ci/steps.txt; \
+	    failed=1; \
+	  fi; \
+	done; \
+	cat build/ci/steps.txt; \
+	exit $$failed
+
+signoff-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_ci -j $(THREADS)
+
+check-placed: $(FLOW_DIR)/6_detail_place.odb scripts/check_placed.tcl $(CONSTRAINTS) $(FLOW_SETTINGS)
+	mkdir -p $(FLOW_DIR)/logs
+	@failed=0; \
+	for mode in func shift; do \
+	  log=$(FLOW_DIR)/logs/check_placed_$$mode.log; \
+	  INPUT_DB=$< SDC=constraints/$$mode.sdc $(LAYOUT) scripts/check_placed.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(FAIL|placed design check)' $$log || tail -20 $$log; \
+	done; \
+	exit $$failed
+
+# The floorplan's starting utilization is read after the scan swap, so flow/scan_swap.tcl
+# writes a DEF beside its database.
+$(FLOW_DIR)/3_scan_swap.def: $(FLOW_DIR)/3_scan_swap.odb
+
+FLOORPLAN_CHECK_INPUTS := PLACED_DEF=$(FLOW_DIR)/6_detail_place.def START_DEF=$(FLOW_DIR)/3_scan_swap.def \
+  FLOW_SETTINGS=$(FLOW_SETTINGS)
+FLOORPLAN_CHECK_TOOL := openroad -exit -no_init -no_splash -threads $(THREADS)
+
+check-floorplan: $(FLOW_DIR)/6_detail_place.def $(FLOW_DIR)/3_scan_swap.def $(FLOW_SETTINGS) scripts/check_floorplan.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	@$(FLOORPLAN_CHECK_INPUTS) $(FLOORPLAN_CHECK_TOOL) scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|floorplan check|  )' $(FLOW_DIR)/logs/check_floorplan.log || tail -20 $(FLOW_DIR)/logs/check_floorplan.log; \
+	exit $$status
+
+check-floorplan-selftest: $(FLOW_DIR)/6_detail_place.def $(FLOW_DIR)/3_scan_swap.def $(FLOW_SETTINGS) \
+    scripts/check_floorplan.tcl scripts/check_floorplan_selftest.tcl $(wildcard tests/cases/floorplan/*.tcl)
+	rm -rf build/check_floorplan_selftest
+	$(FLOORPLAN_CHECK_INPUTS) CHECK_COMMAND="$(FLOORPLAN_CHECK_TOOL)" SELFTEST_DIR=build/check_floorplan_selftest \
+	  tclsh scripts/check_floorplan_selftest.tcl

@@ -1,0 +1,2 @@
+set expect {^FAIL input: START_DEF \S+ cannot be read}
+set missing START_DEF
