@@ -52,8 +52,15 @@ module dsc_apb #(
     .reset_n(apb_reset_n)
   );
 
-  // the raw pin takes the ports down in the same cycle, the synchronized copy holds them until release
-  assign core_port_enable = rst_core_n & core_reset_n;
+  // The raw pin takes the ports down in the same cycle. A flop of its own holds them until one
+  // cycle after release, so the port gates stay off the whole reset tree's delay.
+  logic core_port_release;
+
+  always_ff @(posedge clk_core) begin
+    core_port_release <= core_reset_n;
+  end
+
+  assign core_port_enable = rst_core_n & core_port_release;
 
   // crossings into clk_apb
   dsc_sync #(

@@ -61,6 +61,13 @@ module dsc_ray_free_list (
     assign free_next[s] = (free[s] || (released && released_slot == 6'(s))) && !(allocate && free_slot == 6'(s));
   end
 
+  // ray_valid arrives late from the west pins, so the allocation only selects between two ready counts
+  logic [6:0] count_kept;
+  logic [6:0] count_taken;
+
+  assign count_kept = free_count + 7'(released);
+  assign count_taken = count_kept - 7'd1;
+
   logic bitmap_clk;
 
   dsc_clock_gate u_bitmap_gate (
@@ -76,7 +83,7 @@ module dsc_ray_free_list (
       free_count <= 7'(SLOTS);
     end else begin
       free <= free_next;
-      free_count <= free_count + 7'(released) - 7'(allocate);
+      free_count <= allocate ? count_taken : count_kept;
     end
   end
 
