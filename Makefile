@@ -74,6 +74,10 @@ $(FLOW_DIR)/placement.png: $(FLOW_DIR)/6_detail_place.def flow/image.tcl
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/image.log; exit 1; }
 
+# the small picture kept in runs/, scaled down from the full-size one
+runs/placement.png: $(FLOW_DIR)/placement.png
+	convert $< -resize 900x -colors 64 $@
+
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 place: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/reports/summary.txt $(FLOW_DIR)/placement.png

@@ -12,8 +12,9 @@ set_case_analysis 0 [get_ports scan_mode]
 source [file join [file dirname [info script]] common.sdc]
 
 # scan_en is held low, so the chains carry nothing in this mode and their ports
-# have no budget here. One core period bounds them as it does the resets.
-set_max_delay 909 -ignore_clock_latency -from [get_ports scan_in*]
+# have no budget here. The inputs reach only scan-enable muxes that select D, so
+# they are held like scan_en; one core period bounds the outputs as it does the resets.
+set_case_analysis 0 [get_ports scan_in*]
 set_max_delay 909 -ignore_clock_latency -to [get_ports scan_out*]
 
 # A request, acknowledge or reset copy passes two flops of the other clock before
