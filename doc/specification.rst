@@ -828,24 +828,30 @@ and repair add about 15%, which gives about 55,000 placed cells at two lanes and
 The outline is set from the first synthesis with the formula above, recorded in
 runs/, and frozen at RTL freeze.
 
-.. list-table:: Outline from the first synthesis
+.. list-table:: Outline from the first synthesis (run 02_placement, commit 2d2ca9f)
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
      - Value
    * - LANES
-     - from the first synthesis
+     - 2
    * - Cells after synthesis
-     - from the first synthesis
+     - 57,200
    * - Flip-flops
-     - from the first synthesis
-   * - Standard-cell area
-     - from the first synthesis
-   * - Outline (width x height)
-     - from the first synthesis
+     - 13,507
+   * - Standard-cell area, flops at their scan twins' area
+     - 9,428.6 µm²
+   * - Core (width x height)
+     - 230.634 x 115.290 µm
+   * - Die (width x height)
+     - 232.794 x 117.450 µm
    * - Cells after the first placement
-     - from the first placement
+     - 59,549
+
+The flop count is about twice the estimate because every ASAP7 flop has only an
+inverted output, and base setup and the parent stage are larger than
+estimated. The runs record gives the breakdown. The outline is not frozen yet.
 
 Placement
 ---------
@@ -975,11 +981,16 @@ The timing exceptions are these.
   are bounded to 0.909 ns of data path delay, so the held data settles before
   the receiving side samples it.
 * The paths from ``rst_core_n`` to ``ray_ready``, ``desc_ready``,
-  ``fill_ready`` and ``cand_valid`` are bounded to the share of their edge
-  (518 ps west and east, 382 ps north), so that the ports fall within the
-  cycle in which the shared reset reaches the neighbouring blocks. The path
-  from ``rst_apb_n`` to ``apb_pready`` is bounded to 4.973 ns, so that no APB
-  transfer completes after the APB reset has been asserted.
+  ``fill_ready`` and ``cand_valid`` are bounded to one core period, from which
+  the port's output delay is taken. This leaves 545 ps inside the block on the
+  west and east edges and 409 ps on the north, so that the ports fall within
+  the cycle in which the shared reset reaches the neighbouring blocks. The path
+  from ``rst_apb_n`` to ``apb_pready`` is bounded to one APB period less its
+  5 ns output delay, so that no APB transfer completes after the APB reset has
+  been asserted.
+* In func mode ``scan_in`` is held at 0 like ``scan_en``, because it reaches
+  only scan multiplexers that select D, and ``scan_out`` is bounded to one core
+  period.
 * The reset ports are not timed to the reset synchronizers, whose release is
   resynchronized there.
 

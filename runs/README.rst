@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder. Timing is at SS in
+``func``; until the clock tree is built it uses ideal clocks and estimated
+wiring. A dash is a figure that the stage reached does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `01_first_synthesis <01_first_synthesis.rst>`_
+     - ahead of 2d2ca9f
+     - 2
+     - detailed placement
+     - 59,597
+     - -46.9
+     - -82.9
+     - -
+     - -
+     - -
+     - 8,465 (synthesis)
+   * - `01_first_synthesis <01_first_synthesis.rst>`_
+     - ahead of 2d2ca9f
+     - 4
+     - detailed placement
+     - 74,674
+     - -46.5
+     - -272.4
+     - -
+     - -
+     - -
+     - 10,370 (synthesis)
+   * - `02_placement <02_placement.rst>`_
+     - 2d2ca9f
+     - 2
+     - detailed placement
+     - 59,549
+     - -0.5
+     - -0.5
+     - +6.1
+     - -
+     - -
+     - 9,681.5
+
+``placement.png`` is the placed design of 02_placement (cells grey, macros
+hatched), from ``make runs/placement.png``.
