@@ -540,16 +540,30 @@ the cycles of its sustained window. The goal is at least 0.95.
    * - Property
      - Workload
    * - Jobs
-     - 256, every one with four-level pyramids
-   * - Survivors
-     - About two of the four children of every parent, at every level
+     - 48, every one with a four-level pyramid (85 words)
+   * - Geometry
+     - Triangle sides of 2 to 6, displacement scale 3.5 times the side and
+       bias minus half the scale, displacement vectors along the normal with
+       up to 0.03 of jitter, and a ray leaning 0.4 off the normal that hits
+       its base triangle at a random point, t-max 1000
+   * - Pyramid ranges
+     - Each child's range is 0.5 plus or minus 2 x 2^-level of full scale,
+       clamped to [0, 1] and widened by up to 0.02, which keeps about two
+       of the four children of every parent
    * - Pyramid reuse
-     - 16 consecutive descriptors per pyramid, the first one flagged
+     - 12 consecutive descriptors per pyramid, the first one flagged, four
+       pyramids
    * - Ports
      - Rays, descriptors and fill words offered every cycle, ``cand_ready``
        always high, threshold at its reset value
    * - Window
-     - From the root issue of the 16th job to the root issue of the 240th
+     - From the 6th to the 36th end beat, with ``PARENTS`` read over APB at
+       each end
+
+The run gives 0.990 at two lanes, with 2.07 survivors per parent and about 47
+parents per job (commit 27f7d42). More children survive at the upper levels,
+whose boxes are larger, which lengthens each job and eases the supply argument
+below.
 
 At two survivors per parent a job has 1, 2, 4 and 8 parents on its four levels,
 15 in all, and sends 8 candidate beats. The sustained rate is one parent per
@@ -582,7 +596,7 @@ bank must drain and be refilled. Its last job ends one residence after its
 admission, which with six jobs in flight is at most 6 x 15 = 90 cycles at four
 lanes and 6 x 30 = 180 at two, and the 85 words then take 85 cycles. So N must
 be at least (90 + 85)/15, about 12, at four lanes and (180 + 85)/30, about 9,
-at two. The workload uses 16.
+at two. The workload uses 12.
 
 At one survivor per parent a job holds a single parent in the loop at a time,
 and the six-job limit gives about 6/13 of a parent per cycle at four lanes. The
