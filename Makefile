@@ -18,6 +18,8 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl
 
 include tools/equivalence.mk
+include tools/scan.mk
+include tools/reset.mk
 
 .PHONY: synth counts floorplan pdn place report image early clean-flow
 .DELETE_ON_ERROR:
@@ -92,7 +94,8 @@ clean-flow:
 
 .PHONY: ci signoff-function check-placed check-floorplan check-floorplan-selftest
 
-CI_STEPS := signoff-function place check-placed equivalence early check-floorplan check-floorplan-selftest
+CI_STEPS := signoff-function place check-placed equivalence early check-floorplan check-floorplan-selftest \
+  scan-shift reset-x
 
 # Every step runs even after one fails, so that a landing shows all of its faults at once.
 ci:
