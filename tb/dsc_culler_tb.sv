@@ -152,6 +152,7 @@ module dsc_culler_tb;
   // stream sources
   int ray_gap = 0;
   int desc_gap = 0;
+  bit desc_hold = 1'b0;
   int fill_gap = 0;
   int desc_beat_index = 0;
   int fill_words_in_pyramid = 0;
@@ -220,7 +221,7 @@ module dsc_culler_tb;
       if (accepted)
         desc_valid = 1'b0;
       if (!desc_valid) begin
-        if (board.desc_queue.size() > 0 && !random_chance(desc_gap)) begin
+        if (board.desc_queue.size() > 0 && !desc_hold && !random_chance(desc_gap)) begin
           desc_valid = 1'b1;
           {desc_info, desc_data} = board.desc_queue[0][159:0];
         end else begin
@@ -781,6 +782,7 @@ module dsc_culler_tb;
 
   task automatic test_stall();
     logic [31:0] stall_cycles;
+    logic [31:0] stall_after;
     bit done;
     int thresholds [6] = '{1, 2, 3, 5, 8, 127};
     apb_write(REG_STALL_THRESHOLD, 1);
@@ -814,6 +816,18 @@ module dsc_culler_tb;
       board.fail("STALL_CYCLES is 0 after a run under back-pressure with threshold 1");
     sink_mode = SINK_ALWAYS;
     check_idle("stall");
+
+    // threshold 1 without back-pressure: a leaf entry alone must assert the stall
+    apb_write(REG_STALL_THRESHOLD, 1);
+    board.add_pyramid(build_pyramid(PYRAMID_ROUGH, MAX_WORDS, 1.5, 0));
+    for (int n = 0; n < 4; n++)
+      void'(board.add_job(build_scene(SCENE_HIT, 0.4, 2.0), 2, n == 0));
+    wait_idle(20000, "stall, threshold 1 without back-pressure");
+    apb_read(REG_STALL_CYCLES, stall_after);
+    $display("stall cycles without back-pressure %0d", stall_after - stall_cycles);
+    if (stall_after == stall_cycles)
+      board.fail("no stall cycle from leaf entries with threshold 1 and cand_ready high");
+    check_idle("stall, threshold 1 without back-pressure");
   endtask
 
   task automatic test_banks();
@@ -858,6 +872,33 @@ module dsc_culler_tb;
       void'(board.add_job(build_scene(SCENE_HIT, 0.5, 1.5), random_range(1, 3), flag));
     end
     check_idle("banks");
+    test_contexts_and_slots();
+  endtask
+
+  // Ten one-level jobs with the candidate port held, so eight take the contexts and two wait. Then
+  // rays alone until every slot is taken, with the descriptors held back.
+  task automatic test_contexts_and_slots();
+    int parents_before;
+    int rays_before;
+    parents_before = board.expected_parents;
+    sink_mode = SINK_HOLD;
+    for (int n = 0; n < 10; n++)
+      void'(board.add_job(build_scene(SCENE_HIT, 0.5, 1.5), 1, 1'b0));
+    wait_cycles(1000);
+    apb_expect(REG_PARENTS, parents_before + 8, "ten one-level jobs, candidate port held");
+    sink_mode = SINK_ALWAYS;
+    wait_idle(20000, "contexts");
+
+    desc_hold = 1'b1;
+    rays_before = board.rays_seen;
+    for (int n = 0; n < 65; n++)
+      void'(board.add_job(build_scene(SCENE_HIT, 0.5, 1.5), random_range(1, 3), 1'b0));
+    wait_cycles(1500);
+    if (board.rays_seen - rays_before != 64)
+      board.fail($sformatf("%0d rays accepted without descriptors, expected one per slot (64)",
+                           board.rays_seen - rays_before));
+    desc_hold = 1'b0;
+    check_idle("contexts and slots");
   endtask
 
   localparam int LOW_PYRAMIDS = 4;
@@ -920,6 +961,14 @@ module dsc_culler_tb;
     parents = board.expected_parents - base_parents;
     survivors = parents - (board.ends_seen - base_ends_seen) + board.mask_bits_seen - base_mask_bits;
     $display("FIGURE survivors_per_parent_low_survival %0.3f", real'(survivors) / real'(parents));
+
+    // exact hits on vertices and edge midpoints
+    set_streams(10);
+    sink_mode = SINK_RANDOM;
+    board.add_pyramid(build_pyramid(PYRAMID_ROUGH, MAX_WORDS, 1.0, 0));
+    for (int n = 0; n < 48; n++)
+      void'(board.add_job(scene::build_exact(n % 6), random_range(2, 4), n == 0));
+    check_idle("cull, exact hits");
   endtask
 
   task automatic test_special();

@@ -238,10 +238,6 @@ package dsc_culler_tb_pkg;
       real angle;
       real length;
       real distance;
-      int axis [3];
-      real sign [3];
-      real shift [3];
-      int first;
       real full_scale;
 
       result = new();
@@ -304,7 +300,23 @@ package dsc_culler_tb_pkg;
           local_origin[k] = target[k] - distance * local_direction[k] / length;
       end
 
-      // axis order, signs and shift
+      result.place(local_origin, local_direction, local_vertex, local_offset, 1'b0);
+      result.scale = full_scale;
+      result.bias = -0.5 * full_scale;
+      if (kind == SCENE_BEYOND)
+        result.tmax = (distance - 0.5 * full_scale - 2.0) / length * 0.5;
+      else
+        result.tmax = 1000.0;
+      return result;
+    endfunction
+
+    // axis order, signs and shift
+    function void place(real local_origin [3], real local_direction [3], real local_vertex [3][3],
+                        real local_offset [3][3], bit whole_shift);
+      int axis [3];
+      real sign [3];
+      real shift [3];
+      int first;
       first = random_range(0, 2);
       axis[2] = first;
       axis[0] = (first + 1) % 3;
@@ -317,22 +329,61 @@ package dsc_culler_tb_pkg;
       end
       for (int k = 0; k < 3; k++) begin
         sign[k] = random_chance(50) ? -1.0 : 1.0;
-        shift[k] = random_real(-8.0, 8.0);
+        shift[k] = whole_shift ? real'(random_range(-8, 8)) : random_real(-8.0, 8.0);
       end
       for (int k = 0; k < 3; k++) begin
-        result.origin[axis[k]] = sign[k] * local_origin[k] + shift[k];
-        result.direction[axis[k]] = sign[k] * local_direction[k];
+        origin[axis[k]] = sign[k] * local_origin[k] + shift[k];
+        direction[axis[k]] = sign[k] * local_direction[k];
         for (int i = 0; i < 3; i++) begin
-          result.vertex[i][axis[k]] = sign[k] * local_vertex[i][k] + shift[k];
-          result.offset[i][axis[k]] = sign[k] * local_offset[i][k];
+          vertex[i][axis[k]] = sign[k] * local_vertex[i][k] + shift[k];
+          offset[i][axis[k]] = sign[k] * local_offset[i][k];
         end
       end
-      result.scale = full_scale;
-      result.bias = -0.5 * full_scale;
-      if (kind == SCENE_BEYOND)
-        result.tmax = (distance - 0.5 * full_scale - 2.0) / length * 0.5;
-      else
-        result.tmax = 1000.0;
+    endfunction
+
+    // Integer triangles hit exactly at a vertex (target 0 to 2) or an edge midpoint (3 to 5), with
+    // shear constants of 0 or a power of two and the displacement along the ray. Every setup value
+    // is then exact and DX and DY are zero, so children that touch the hit point have a bound of
+    // exactly zero, which random scenes almost never give.
+    static function scene build_exact(int target);
+      scene result;
+      int side;
+      int height;
+      int steps;
+      int depth;
+      real scale;
+      real local_vertex [3][3];
+      real local_offset [3][3];
+      real local_origin [3];
+      real local_direction [3];
+      real point [3];
+
+      result = new();
+      side = 2 * random_range(1, 8);
+      height = random_range(4, 12);
+      local_vertex[0] = '{0.0, 0.0, real'(height)};
+      local_vertex[1] = '{real'(side), real'(random_range(-2, 2)), real'(height + random_range(-2, 2))};
+      local_vertex[2] = '{real'(random_range(-2, side)), real'(side), real'(height + random_range(-2, 2))};
+      case (target)
+        0, 1, 2:
+          point = local_vertex[target];
+        default:
+          for (int k = 0; k < 3; k++)
+            point[k] = 0.5 * (local_vertex[(target - 3) % 3][k] + local_vertex[(target - 2) % 3][k]);
+      endcase
+
+      depth = 2 ** random_range(1, 2);
+      local_direction = '{real'(random_range(-1, 1)), real'(random_range(-1, 1)), real'(depth)};
+      steps = random_range(2, 6);
+      for (int k = 0; k < 3; k++)
+        local_origin[k] = point[k] - steps * local_direction[k];
+      for (int i = 0; i < 3; i++)
+        local_offset[i] = local_direction;
+      result.place(local_origin, local_direction, local_vertex, local_offset, 1'b1);
+      scale = real'(random_range(0, 2));
+      result.scale = scale;
+      result.bias = -0.5 * scale;
+      result.tmax = 1000.0;
       return result;
     endfunction
   endclass
