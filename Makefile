@@ -115,7 +115,7 @@ ci:
 	exit $$failed
 
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff_ci -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(THREADS)
 
 check-placed: $(FLOW_DIR)/6_detail_place.odb scripts/check_placed.tcl $(CONSTRAINTS) $(FLOW_SETTINGS)
 	mkdir -p $(FLOW_DIR)/logs
