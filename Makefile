@@ -76,6 +76,49 @@ $(FLOW_DIR)/placement.png: $(FLOW_DIR)/6_detail_place.def flow/image.tcl
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/image.log; exit 1; }
 
+ROUTE_SETTINGS := flow/settings.tcl flow/route_settings.tcl
+
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_detail_place.odb flow/cts.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
+	$(call stage,cts,$<)
+
+$(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
+	$(call stage,global_route,$<)
+
+$(FLOW_DIR)/9_detail_route.odb: $(FLOW_DIR)/8_global_route.odb flow/detail_route.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
+	$(call stage,detail_route,$<)
+
+$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_detail_route.odb flow/finish.tcl $(ROUTE_SETTINGS)
+	$(call stage,finish,$<)
+
+$(FLOW_DIR)/10_final.def: $(FLOW_DIR)/10_final.odb
+$(FLOW_DIR)/10_final.v: $(FLOW_DIR)/10_final.odb
+
+# KLayout merges the routed DEF with the kit's cell layouts
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/10_final.def flow/gds.py
+	DEF=$< OUTPUT=$@ /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/gds.time \
+	  python3 flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+
+# Final timing is read the way sign-off reads it: OpenROAD's extraction on the DEF,
+# one session a mode. The func session writes 10_final.spef, which the shift session reads.
+FINAL_REPORT = DEF=$< /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/final_$(1).time \
+  openroad -exit -no_init -no_splash -threads $(THREADS) flow/final_report.tcl
+
+$(FLOW_DIR)/reports/final_func.txt: $(FLOW_DIR)/10_final.def flow/final_report.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
+	mkdir -p $(@D)
+	MODE=func $(call FINAL_REPORT,func) > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+$(FLOW_DIR)/reports/final_shift.txt: $(FLOW_DIR)/10_final.def $(FLOW_DIR)/reports/final_func.txt flow/final_report.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
+	MODE=shift $(call FINAL_REPORT,shift) > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+.PHONY: cts route final gds
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/9_detail_route.odb
+final: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/reports/final_func.txt $(FLOW_DIR)/reports/final_shift.txt
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/10_final.spef: $(FLOW_DIR)/reports/final_func.txt
+
 # the small picture kept in runs/, scaled down from the full-size one
 runs/placement.png: $(FLOW_DIR)/placement.png
 	convert $< -resize 900x -colors 64 $@
@@ -131,11 +174,12 @@ check-placed: $(FLOW_DIR)/6_detail_place.odb scripts/check_placed.tcl $(CONSTRAI
 # writes a DEF beside its database.
 $(FLOW_DIR)/3_scan_swap.def: $(FLOW_DIR)/3_scan_swap.odb
 
-FLOORPLAN_CHECK_INPUTS := PLACED_DEF=$(FLOW_DIR)/6_detail_place.def START_DEF=$(FLOW_DIR)/3_scan_swap.def \
+PLACED_DEF_FILE ?= $(FLOW_DIR)/6_detail_place.def
+FLOORPLAN_CHECK_INPUTS := PLACED_DEF=$(PLACED_DEF_FILE) START_DEF=$(FLOW_DIR)/3_scan_swap.def \
   FLOW_SETTINGS=$(FLOW_SETTINGS)
 FLOORPLAN_CHECK_TOOL := openroad -exit -no_init -no_splash -threads $(THREADS)
 
-check-floorplan: $(FLOW_DIR)/6_detail_place.def $(FLOW_DIR)/3_scan_swap.def $(FLOW_SETTINGS) scripts/check_floorplan.tcl
+check-floorplan: $(PLACED_DEF_FILE) $(FLOW_DIR)/3_scan_swap.def $(FLOW_SETTINGS) scripts/check_floorplan.tcl
 	mkdir -p $(FLOW_DIR)/logs
 	@$(FLOORPLAN_CHECK_INPUTS) $(FLOORPLAN_CHECK_TOOL) scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
@@ -148,3 +192,70 @@ check-floorplan-selftest: $(FLOW_DIR)/6_detail_place.def $(FLOW_DIR)/3_scan_swap
 	rm -rf build/check_floorplan_selftest
 	$(FLOORPLAN_CHECK_INPUTS) CHECK_COMMAND="$(FLOORPLAN_CHECK_TOOL)" SELFTEST_DIR=build/check_floorplan_selftest \
 	  tclsh scripts/check_floorplan_selftest.tcl
+
+.PHONY: clock-report stall-paths
+
+TIMING_INPUT ?= $(FLOW_DIR)/10_final.odb
+TIMING_SPEF ?= $(FLOW_DIR)/10_final.spef
+TIMING_SDC ?= constraints/func.sdc
+TIMING_DIR ?= build/timing_scripts
+TIMING_CORNERS := ss ff
+TIMING_INPUTS = INPUT=$(TIMING_INPUT) SPEF=$(TIMING_SPEF) SDC=$(TIMING_SDC) LANES=$(LANES)
+
+# Each corner runs even after the other fails, and a crash shows the end of its log.
+define timing_script
+	mkdir -p $(TIMING_DIR)
+	@failed=0; \
+	for corner in $(TIMING_CORNERS); do \
+	  report=$(TIMING_DIR)/$(1)_$$corner.txt; \
+	  log=$(TIMING_DIR)/$(1)_$$corner.log; \
+	  rm -f $$report; \
+	  if $(TIMING_INPUTS) CORNER=$$corner REPORT=$$report $(LAYOUT) scripts/$(1).tcl > $$log 2>&1; then \
+	    cat $$report; \
+	  else \
+	    failed=1; \
+	    cat $$report 2>/dev/null; \
+	    grep -q '^FAIL' $$report 2>/dev/null || tail -20 $$log; \
+	  fi; \
+	  echo; \
+	done; \
+	exit $$failed
+endef
+
+clock-report: $(TIMING_INPUT) $(TIMING_SPEF) $(TIMING_SDC) $(CONSTRAINTS) scripts/clock_report.tcl \
+    flow/route_settings.tcl $(FLOW_SETTINGS)
+	$(call timing_script,clock_report)
+
+stall-paths: $(TIMING_INPUT) $(TIMING_SPEF) $(TIMING_SDC) $(CONSTRAINTS) scripts/stall_paths.tcl \
+    flow/route_settings.tcl $(FLOW_SETTINGS)
+	$(call timing_script,stall_paths)
+
+# Sign-off of the level: the command itself, then the project's own checks on the final layout.
+.PHONY: signoff
+SIGNOFF_STEPS := signoff-run clock-report stall-paths scan-shift-final reset-x check-floorplan-final
+
+signoff:
+	mkdir -p build/signoff_steps
+	rm -f build/signoff_steps/steps.txt
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "pass $$step" >> build/signoff_steps/steps.txt; \
+	  else \
+	    echo "fail $$step" >> build/signoff_steps/steps.txt; \
+	    failed=1; \
+	  fi; \
+	done; \
+	cat build/signoff_steps/steps.txt; \
+	exit $$failed
+
+.PHONY: signoff-run scan-shift-final check-floorplan-final
+signoff-run: $(NETLIST) $(FLOW_DIR)/10_final.def $(FLOW_DIR)/final.gds
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+scan-shift-final: $(FLOW_DIR)/10_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/10_final.v
+
+check-floorplan-final: $(FLOW_DIR)/10_final.def $(FLOW_DIR)/3_scan_swap.def
+	$(MAKE) --no-print-directory check-floorplan PLACED_DEF_FILE=$(FLOW_DIR)/10_final.def

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/lanes2/dsc_culler.v"
-def = "build/flow/6_detail_place.def"
+def = "build/flow/10_final.def"
 gds = "build/flow/final.gds"
 
 [[mode]]
