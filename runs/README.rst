@@ -53,5 +53,17 @@ wiring. A dash is a figure that the stage reached does not give.
      - -
      - 9,681.5
 
+   * - `03_first_signoff <03_first_signoff.rst>`_
+     - 4fec315
+     - 2
+     - GDS, full sign-off
+     - 72,014
+     - +29.6
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router, 142 deck
+     - 10,845
+
 ``placement.png`` is the placed design of 02_placement (cells grey, macros
 hatched), from ``make runs/placement.png``.
