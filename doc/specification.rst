@@ -865,7 +865,8 @@ runs/, and frozen at RTL freeze.
 
 The flop count is about twice the estimate because every ASAP7 flop has only an
 inverted output, and base setup and the parent stage are larger than
-estimated. The runs record gives the breakdown. The outline is not frozen yet.
+estimated. The runs record gives the breakdown. The outline is frozen with the
+RTL at commit 2d2ca9f, and the floorplan script takes it from its settings.
 
 Placement
 ---------

@@ -82,6 +82,11 @@ set row_height [microns [$site_master getHeight]]
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set core_width [snap [expr {sqrt($core_area / $height_over_width)}] $site_width]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
+# the outline is frozen with the RTL, so the computed size only checks it
+if {[info exists frozen_core_size]} {
+  puts [format "computed core %.3f x %.3f um, frozen core %.3f x %.3f um" $core_width $core_height {*}$frozen_core_size]
+  lassign $frozen_core_size core_width core_height
+}
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_left + $core_width}]

@@ -28,6 +28,7 @@ set site asap7sc7p5t
 set start_utilization 0.54
 set height_over_width 0.5
 set core_margin 1.08
+set frozen_core_size {230.634 115.290}
 set west_units {u_ray_setup* u_base_setup*}
 set east_units {u_sequencer* u_output*}
 set sram_pin_channel 6.48
