@@ -252,7 +252,7 @@ signoff:
 
 .PHONY: signoff-run scan-shift-final check-floorplan-final
 signoff-run: $(NETLIST) $(FLOW_DIR)/10_final.def $(FLOW_DIR)/final.gds
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 scan-shift-final: $(FLOW_DIR)/10_final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/10_final.v
