@@ -65,5 +65,20 @@ wiring. A dash is a figure that the stage reached does not give.
      - 0 router, 142 deck
      - 10,845
 
+   * - `04_final_signoff <04_final_signoff.rst>`_
+     - ab0111a
+     - 2
+     - GDS, full sign-off, recorded
+     - 72,014
+     - +29.6
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router, 142 deck
+     - 10,845
+
+``signoff.csv`` holds the main figures of 04_final_signoff, written by the
+sign-off command with ``make signoff SIGNOFF_ARGS=--record``.
+
 ``placement.png`` is the placed design of 02_placement (cells grey, macros
 hatched), from ``make runs/placement.png``.
