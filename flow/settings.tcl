@@ -41,6 +41,9 @@ set edge_pin_layers {M4 M6}
 set top_pin_layer M5
 set scan_pin_layer M7
 
+# power grid
+set dense_strap_masters {fakeregfile_128x64}
+
 # routing
 set signal_layers M2-M7
 set clock_layers M5-M7

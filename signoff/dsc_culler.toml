@@ -10,28 +10,28 @@ gds = "build/flow/final.gds"
 [power]
 # the parent's supply bumps at a 50 um pitch; tclsh scripts/bump_points.tcl build/flow/10_final.def
 sources.VDD = [
-  ["M9", 5.780, 46.225],
-  ["M9", 48.980, 46.225],
-  ["M9", 113.780, 46.225],
-  ["M9", 156.980, 46.225],
-  ["M9", 200.180, 46.225],
-  ["M9", 5.780, 96.225],
-  ["M9", 48.980, 96.225],
-  ["M9", 113.780, 96.225],
-  ["M9", 156.980, 96.225],
-  ["M9", 200.180, 96.225],
+  ["M9", 5.780, 48.980],
+  ["M9", 48.980, 48.980],
+  ["M9", 113.780, 48.980],
+  ["M9", 156.980, 48.980],
+  ["M9", 200.180, 48.980],
+  ["M9", 5.780, 92.180],
+  ["M9", 48.980, 92.180],
+  ["M9", 113.780, 92.180],
+  ["M9", 156.980, 92.180],
+  ["M9", 200.180, 92.180],
 ]
 sources.VSS = [
-  ["M9", 24.780, 21.225],
-  ["M9", 89.580, 21.225],
-  ["M9", 132.780, 21.225],
-  ["M9", 175.980, 21.225],
-  ["M9", 219.180, 21.225],
-  ["M9", 24.780, 71.225],
-  ["M9", 89.580, 71.225],
-  ["M9", 132.780, 71.225],
-  ["M9", 175.980, 71.225],
-  ["M9", 219.180, 71.225],
+  ["M9", 24.780, 24.780],
+  ["M9", 89.580, 24.780],
+  ["M9", 132.780, 24.780],
+  ["M9", 175.980, 24.780],
+  ["M9", 219.180, 24.780],
+  ["M9", 24.780, 67.980],
+  ["M9", 89.580, 67.980],
+  ["M9", 132.780, 67.980],
+  ["M9", 175.980, 67.980],
+  ["M9", 219.180, 67.980],
 ]
 
 [[mode]]
