@@ -931,14 +931,21 @@ Power grid
 
 Standard-cell rows have M1 rails with M2 over them. M5 and M6 straps cover the
 whole core and the macros, where the M5 straps reach the macros' M4 supply
-pins. An M8 and M9 mesh forms the block's supply pins. M7 carries signals and
-via stacks only, and signals are routed on M1 to M7.
+pins. An M8 and M9 mesh of 1.6 µm straps at a 5.4 µm pitch forms the block's
+supply pins. M7 carries signals and via stacks only, and signals are routed on
+M1 to M7. The stacks from M5 to M8 have at most eight rows of cuts, which keeps
+their M6 landing under the 640 nm width rule and gives V7 its M7 enclosure. The
+register files draw about six times the power density of the other macros, so
+their M5 straps are at a 1.08 µm pitch.
 
 Static IR drop must stay within 3% per rail at the slow corner, which is
 18.9 mV on VDD and on VSS at 0.63 V. It is computed with the macro powers in the
 memory table and the cell activity of ``+test=workload``, with feed points at
 the supply bumps of the parent over the block. Until the chip's bump map is
-known the bumps are taken at a 50 µm pitch, about eight over the block.
+known the bumps are taken on a 50 µm lattice for each rail, the VSS lattice
+offset by half a pitch, which gives ten bumps a rail over the block. Each bump
+feeds the nearest crossing of its net's M9 and M8 straps
+(``scripts/bump_points.tcl`` writes them into the sign-off configuration).
 
 Timing
 ======

@@ -77,7 +77,19 @@ wiring. A dash is a figure that the stage reached does not give.
      - 0 router, 142 deck
      - 10,845
 
-``signoff.csv`` holds the main figures of 04_final_signoff, written by the
+   * - `05_power_grid <05_power_grid.rst>`_
+     - bb25c16
+     - 2
+     - GDS, SIGNOFF PASS, recorded
+     - 72,075
+     - +30.5
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 10,851
+
+``signoff.csv`` holds the main figures of 05_power_grid, written by the
 sign-off command with ``make signoff SIGNOFF_ARGS=--record``.
 
 ``placement.png`` is the placed design of 02_placement (cells grey, macros
