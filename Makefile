@@ -14,7 +14,7 @@ endif
 SYNTH_DIR ?= build/synth/lanes$(LANES)
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 FLOW_DIR ?= build/flow
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_SETTINGS := flow/settings.tcl
 
 include tools/equivalence.mk
@@ -72,7 +72,8 @@ $(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/6_detail_place.odb flow/report.tcl 
 	$(call stage,report,$<)
 
 $(FLOW_DIR)/placement.png: $(FLOW_DIR)/6_detail_place.def flow/image.tcl
-	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/image.time \
+	DEF=$< IMAGE=$@ HIDDEN_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+	  QT_QPA_PLATFORM=offscreen /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/image.time \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/image.log; exit 1; }
 
@@ -119,8 +120,76 @@ gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/10_final.spef: $(FLOW_DIR)/reports/final_func.txt
 
-# the small picture kept in runs/, scaled down from the full-size one
+# hand-off views, each timing view in a session of its own
+VIEWS_DIR ?= build/views
+HANDOFF_DIR ?= build/handoff
+VIEW_INPUTS = INPUT_DB=$(FLOW_DIR)/10_final.odb SPEF=$(FLOW_DIR)/10_final.spef OUTPUT=$@ FLOW_DIR=$(FLOW_DIR)
+
+define view
+	mkdir -p $(@D)
+	VIEW=$(1) $(VIEW_INPUTS) $(LAYOUT) flow/views.tcl > $(@D)/$(1).log 2>&1 \
+	  || { tail -20 $(@D)/$(1).log; exit 1; }
+endef
+
+$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/10_final.odb flow/views.tcl
+	$(call view,lef)
+
+$(VIEWS_DIR)/$(TOP)_ss.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views.sdc
+	$(call view,ss)
+
+$(VIEWS_DIR)/$(TOP)_ff.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views.sdc
+	$(call view,ff)
+
+$(VIEWS_DIR)/$(TOP).%.sdc: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl $(CONSTRAINTS)
+	$(call view,$*)
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib .func.sdc .shift.sdc)
+
+.PHONY: views handoff view-check
+views: $(VIEW_FILES)
+
+handoff: $(VIEW_FILES) $(FLOW_DIR)/final.gds $(FLOW_DIR)/10_final.v $(FLOW_DIR)/10_final.spef $(FLOW_DIR)/10_final.odb
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(VIEW_FILES) $(HANDOFF_DIR)/
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FLOW_DIR)/10_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FLOW_DIR)/10_final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(FLOW_DIR)/10_final.odb $(HANDOFF_DIR)/$(TOP).odb
+	ls -l $(HANDOFF_DIR)
+
+# Each timing view against the flat block under one parent's constraints
+VIEW_CHECK_DIR ?= build/view_check
+
+view-check: $(VIEW_FILES) $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef $(FLOW_DIR)/10_final.v \
+    scripts/view_check_flat.tcl scripts/view_check_model.tcl scripts/view_slacks.tcl tests/cases/views/parent.sdc
+	mkdir -p $(VIEW_CHECK_DIR)
+	@failed=0; \
+	for corner in $(TIMING_CORNERS); do \
+	  log=$(VIEW_CHECK_DIR)/flat_$$corner.log; \
+	  if ! INPUT=$(FLOW_DIR)/10_final.odb SPEF=$(FLOW_DIR)/10_final.spef CORNER=$$corner \
+	      REPORT=$(VIEW_CHECK_DIR)/flat_$$corner.txt $(LAYOUT) scripts/view_check_flat.tcl > $$log 2>&1; then \
+	    tail -20 $$log; failed=1; continue; \
+	  fi; \
+	  log=$(VIEW_CHECK_DIR)/view_$$corner.log; \
+	  VIEW=$(VIEWS_DIR)/$(TOP)_$$corner.lib VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef NETLIST=$(FLOW_DIR)/10_final.v \
+	    WORK=$(VIEW_CHECK_DIR) FLAT=$(VIEW_CHECK_DIR)/flat_$$corner.txt REPORT=$(VIEW_CHECK_DIR)/view_$$corner.txt \
+	    $(LAYOUT) scripts/view_check_model.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(ok|FAIL|PASS)' $$log || { tail -20 $$log; failed=1; }; \
+	done; \
+	exit $$failed
+
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/10_final.def flow/image.tcl
+	DEF=$< IMAGE=$@ HIDDEN_LAYERS="M8 M9 V7 V8" \
+	  QT_QPA_PLATFORM=offscreen /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/layout_image.time \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/logs/layout_image.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/layout_image.log; exit 1; }
+
+# the small pictures kept in runs/, scaled down from the full-size ones
 runs/placement.png: $(FLOW_DIR)/placement.png
+	convert $< -resize 900x -colors 64 $@
+
+runs/layout.png: $(FLOW_DIR)/layout.png
 	convert $< -resize 900x -colors 64 $@
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -232,7 +301,7 @@ stall-paths: $(TIMING_INPUT) $(TIMING_SPEF) $(TIMING_SDC) $(CONSTRAINTS) scripts
 
 # Sign-off of the level: the command itself, then the project's own checks on the final layout.
 .PHONY: signoff
-SIGNOFF_STEPS := signoff-run clock-report stall-paths scan-shift-final reset-x check-floorplan-final
+SIGNOFF_STEPS := signoff-run clock-report stall-paths scan-shift-final reset-x check-floorplan-final view-check
 
 signoff:
 	mkdir -p build/signoff_steps
@@ -251,7 +320,7 @@ signoff:
 	exit $$failed
 
 .PHONY: signoff-run scan-shift-final check-floorplan-final
-signoff-run: $(NETLIST) $(FLOW_DIR)/10_final.def $(FLOW_DIR)/final.gds
+signoff-run: $(NETLIST) $(FLOW_DIR)/10_final.def $(FLOW_DIR)/final.gds $(VIEW_FILES)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 scan-shift-final: $(FLOW_DIR)/10_final.v

@@ -9,9 +9,10 @@ foreach master $sram_masters {
 }
 read_def $::env(DEF)
 
-# cells, macros and pins, without the grid above M4
+# The placement picture shows cells, macros and pins alone, and the routed one leaves
+# out the supply mesh on M8 and M9, which would cover the signal wires.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $::env(HIDDEN_LAYERS) {
   lappend options [list Layers/$layer false]
 }
 lappend options {Misc/Instances/names false}

@@ -113,3 +113,12 @@ scheme = "qualified"
 from = ["u_apb.u_counters.value"]
 modes = ["func"]
 reason = "the snapshot is held from before the acknowledge rises until the request falls, and read by clk_apb only on the synchronized acknowledge"
+
+# hand-off views, committed and rebuilt from the layout by make views
+[[rebuilt]]
+committed = "views/dsc_culler.lef"
+built = "build/views/dsc_culler.lef"
+
+[[rebuilt]]
+committed = "views/dsc_culler_*.lib"
+built = "build/views/dsc_culler_*.lib"
