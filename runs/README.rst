@@ -93,4 +93,7 @@ wiring. A dash is a figure that the stage reached does not give.
 sign-off command with ``make signoff SIGNOFF_ARGS=--record``.
 
 ``placement.png`` is the placed design of 02_placement (cells grey, macros
-hatched), from ``make runs/placement.png``.
+hatched), from ``make runs/placement.png``. ``layout.png`` is the routed
+layout of 05_power_grid without the M8 and M9 mesh, from
+``make runs/layout.png``. ``06_handoff_views.rst`` records the hand-off views
+built from that layout.

@@ -1,0 +1,174 @@
+Squamish-DSC integration
+========================
+
+``dsc_culler`` is delivered as one hard macro of 232.794 x 117.450 µm. It is
+placed in the ray-tracing unit between the traversal block on its west edge,
+the L1 fill source on its north edge and the intersection block on its east
+edge, with the APB bus, clocks, resets and scan on its south edge.
+``make handoff`` collects the views below into ``build/handoff/`` from the
+routed layout. The LEF and the two Liberty views are also kept in ``views/``,
+and sign-off checks that the committed copies equal the rebuilt ones.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``dsc_culler.gds``
+     - Layout, with the kit's cells and the SRAM macros' layouts merged in
+   * - ``dsc_culler.lef``
+     - Abstract with the signal pins, the supply pins and an obstruction of
+       every routing layer from M1 to M9 over the whole outline
+   * - ``dsc_culler_ss.lib``, ``dsc_culler_ff.lib``
+     - Timing views in func mode at SS and FF, from the routed layout's
+       extracted parasitics
+   * - ``dsc_culler.v``
+     - Final netlist, scan chains and clock tree included
+   * - ``dsc_culler.spef``
+     - Parasitics of the routed layout, extracted with the kit's rules
+   * - ``dsc_culler.func.sdc``, ``dsc_culler.shift.sdc``
+     - The block's constraints for each mode, with the port budgets resolved
+       against the built clock tree
+   * - ``dsc_culler.odb``
+     - Routed database
+
+Pins
+----
+
+Every signal pin is on the die edge. The parent must route no wire over the
+block, since the abstract obstructs every routing layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 14 34
+
+   * - Edge
+     - Pins
+     - Layers
+     - Position (µm along the edge)
+   * - West
+     - ``desc_data``, ``desc_info``, ``desc_ready``, ``desc_valid``,
+       ``ray_data``, ``ray_ready``, ``ray_valid``
+     - M4, M6
+     - 1.2 to 116.2 from the south
+   * - North
+     - ``fill_data``, ``fill_last``, ``fill_ready``, ``fill_valid``
+     - M5
+     - 73.3 to 186.8 from the west
+   * - East
+     - ``cand_data``, ``cand_end``, ``cand_ready``, ``cand_valid``
+     - M4, M6
+     - 36.1 to 81.3 from the south
+   * - South
+     - APB from 50.3 to 182.2, then ``scan_en``, ``scan_mode``, ``clk_apb``,
+       ``rst_apb_n``, ``clk_core`` (116.4) and ``rst_core_n``
+     - M5
+     - 50.3 to 182.2 from the west
+   * - South
+     - ``scan_in``, ``scan_out``
+     - M7
+     - 17.0 to 215.8 from the west
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on the block's M8 and M9 mesh of 1.6 µm straps
+at a 5.4 µm pitch, and the parent's bumps land on the M9 straps. The block
+was signed off with each rail fed from bumps on a 50 µm lattice, the VSS
+lattice offset by half a pitch, at the nearest crossing of that rail's M9 and
+M8 straps. The static drop at SS is then 2.92% on VDD and 2.42% on VSS,
+against 3% per rail, so VDD keeps only 0.08 points of margin. With the chip's
+bump map, the parent must give the block its real feed points (written by
+``scripts/bump_points.tcl`` into ``signoff/dsc_culler.toml``) and run the
+block's IR analysis again. The parent's own drop adds to the block's, so the
+3% must be shared between the levels.
+
+Clocks and timing views
+-----------------------
+
+``clk_core`` enters at the middle of the south edge. Its tree reaches the
+registers 218 to 239 ps after the pin at SS and about 142 ps at FF, with 20.9
+and 14.7 ps of skew. The timing views give these delays as the clock tree path
+of ``clk_core``, and the parent balances its tree with them, because the port
+budgets are referred to the clock at the neighbouring blocks' registers, which
+must arrive with the block's mean register arrival. In func mode ``clk_apb``
+is asynchronous to ``clk_core``, and every path between them inside the block
+is bounded and synchronized.
+
+The timing views carry the block's own variation in their setup and hold
+checks (5% on cells and wires, 10% on the SRAM macros), and no driving cell,
+load or clock uncertainty. Their clock-to-output arcs carry no derate, so the
+parent applies its usual cell derate to the block's instance as to any other
+cell, and its own uncertainty at the block's pins. Under the parent
+constraints in ``tests/cases/views/parent.sdc``, ``make view-check`` compares
+the worst slack of each port group in each view with the flat block. The views
+read between 0.1 and 4.0 ps pessimistic at both corners
+(``runs/06_handoff_views.rst``).
+
+There is no timing view for shift mode. The scan ports are budgeted at 5 ns on
+``clk_apb`` with both clocks at 10 ns and aligned at the ports, and the parent
+times them with ``dsc_culler.shift.sdc`` or flat.
+
+Hold at the block's pins
+------------------------
+
+The block meets hold with a minimum external delay of 0 at every port. Its
+least hold slack at FF is about 5 ps, at an APB input. Flat timing of the
+parent with the block's netlist and parasitics can read a few picoseconds
+worse than the block alone, so the parent should keep its minimum delays into
+the block at 0 or more against the block's mean clock arrival, and check hold
+at the block's pins at FF with the views.
+
+Resets and bring-up
+-------------------
+
+Each reset must be asserted for at least 44 ns. Either may be released
+first. While ``rst_core_n`` is asserted and until its release is
+synchronized, the ray, descriptor and fill ports refuse transfers and
+``cand_valid`` is low, so the neighbouring blocks need no reset sequencing of
+their own. The behaviour of each reset alone and together is given in
+``doc/specification.rst`` (Resets) and ``doc/interface.rst``.
+
+Scan
+----
+
+Scan is full, in eight chains, each on the ``scan_in`` and ``scan_out`` bit of
+its number. ``scan_en`` and ``scan_mode`` are both 1 in shift mode and 0 in
+func mode, and both resets must stay released while the chains shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output
+   * - 0
+     - ``clk_core``
+     - 1,919
+     - inverted
+   * - 1, 2
+     - ``clk_core``
+     - 1,920
+     - as shifted in
+   * - 3
+     - ``clk_core``
+     - 1,919
+     - inverted
+   * - 4, 5, 6
+     - ``clk_core``
+     - 1,920
+     - as shifted in
+   * - 7
+     - ``clk_apb``
+     - 65
+     - inverted
+
+The lengths and polarities are those of the final netlist, as read by
+``make scan-shift`` and shown by its shift simulation. The test pattern
+generator must read them from the netlist of each release, since a new layout
+restitches the chains.
