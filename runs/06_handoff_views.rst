@@ -64,3 +64,18 @@ The sign-off command's ``rebuilt`` check compares the committed LEF and
 Liberty in ``views/`` with the ones just built. ``runs/layout.png`` is the
 routed layout from ``make runs/layout.png``, with the M8 and M9 mesh left out.
 No shift-mode view was written.
+
+``make signoff`` then ran from a clean checkout of commit 2433423. The flow
+rebuilt the final DEF of 05_power_grid byte for byte, the committed views
+equalled the rebuilt ones, and the run's figures matched ``signoff.csv``::
+
+  PASS  rebuilt      3 of 3 items passed, 1 s
+  PASS  record       32 of 32 items passed, 0 s
+  SIGNOFF PASS dsc_culler: 30 passed; not applicable: frozen, antenna, levels, faults
+  pass signoff-run
+  pass clock-report
+  pass stall-paths
+  pass scan-shift-final
+  pass reset-x
+  pass check-floorplan-final
+  pass view-check

@@ -89,6 +89,18 @@ wiring. A dash is a figure that the stage reached does not give.
      - 0
      - 10,851
 
+   * - `06_handoff_views <06_handoff_views.rst>`_
+     - 2433423
+     - 2
+     - GDS, views, SIGNOFF PASS
+     - 72,075
+     - +30.5
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 10,851
+
 ``signoff.csv`` holds the main figures of 05_power_grid, written by the
 sign-off command with ``make signoff SIGNOFF_ARGS=--record``.
 
