@@ -88,7 +88,10 @@ $(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl $(RO
 $(FLOW_DIR)/9_detail_route.odb: $(FLOW_DIR)/8_global_route.odb flow/detail_route.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
 	$(call stage,detail_route,$<)
 
-$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_detail_route.odb flow/finish.tcl $(ROUTE_SETTINGS)
+$(FLOW_DIR)/9_1_eco.odb: $(FLOW_DIR)/9_detail_route.odb flow/eco.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
+	$(call stage,eco,$<)
+
+$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_1_eco.odb flow/finish.tcl $(ROUTE_SETTINGS)
 	$(call stage,finish,$<)
 
 $(FLOW_DIR)/10_final.def: $(FLOW_DIR)/10_final.odb
@@ -112,9 +115,10 @@ $(FLOW_DIR)/reports/final_func.txt: $(FLOW_DIR)/10_final.def flow/final_report.t
 $(FLOW_DIR)/reports/final_shift.txt: $(FLOW_DIR)/10_final.def $(FLOW_DIR)/reports/final_func.txt flow/final_report.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
 	MODE=shift $(call FINAL_REPORT,shift) > $@ 2>&1 || { tail -20 $@; exit 1; }
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/9_detail_route.odb
+eco: $(FLOW_DIR)/9_1_eco.odb
 final: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/reports/final_func.txt $(FLOW_DIR)/reports/final_shift.txt
 gds: $(FLOW_DIR)/final.gds
 

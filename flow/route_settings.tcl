@@ -22,6 +22,7 @@ set clock_delay_cell BUFx2_ASAP7_75t_L
 # repair
 set setup_margin 0
 set hold_margin 5
+set eco_hold_margin 12
 
 # Global-route estimates overrate the long wires into the macros' M4 pins, which hides
 # up to 15 ps of hold there, so repair sees the macro clock pins with that much more
