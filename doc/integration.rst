@@ -92,7 +92,7 @@ Clocks and timing views
 
 ``clk_core`` enters at the middle of the south edge. Its tree reaches the
 registers 218 to 239 ps after the pin at SS and about 142 ps at FF, with 20.9
-and 14.7 ps of skew. The timing views give these delays as the clock tree path
+and 14.6 ps of skew. The timing views give these delays as the clock tree path
 of ``clk_core``, and the parent balances its tree with them, because the port
 budgets are referred to the clock at the neighbouring blocks' registers, which
 must arrive with the block's mean register arrival. In func mode ``clk_apb``
@@ -116,12 +116,12 @@ times them with ``dsc_culler.shift.sdc`` or flat.
 Hold at the block's pins
 ------------------------
 
-The block meets hold with a minimum external delay of 0 at every port. Its
-least hold slack at FF is about 5 ps, at an APB input. Flat timing of the
-parent with the block's netlist and parasitics can read a few picoseconds
-worse than the block alone, so the parent should keep its minimum delays into
-the block at 0 or more against the block's mean clock arrival, and check hold
-at the block's pins at FF with the views.
+The block meets hold with a minimum external delay of 0 at every port. At
+sign-off its least hold slack beyond the 8 ps uncertainty is 9.7 ps at FF
+(ports included) and 24.9 ps at SS, kept for the few picoseconds that flat
+timing of the parent can lose against the block alone. The parent must keep its minimum delays into the
+block at 0 or more against the block's mean clock arrival, and check hold at
+the block's pins at FF with the views.
 
 Resets and bring-up
 -------------------

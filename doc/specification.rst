@@ -955,6 +955,11 @@ also at the fast corner. The setup uncertainty is 27 ps and the hold
 uncertainty 8 ps on both clocks, which leaves 882 ps of every ``clk_core``
 cycle for clock-to-output, logic and setup.
 
+Hold keeps about 10 ps of slack beyond its uncertainty at both corners on the
+extracted routed layout, because flat timing of a block inside its parent can
+read hold a few picoseconds worse than the block alone. An ECO stage on the
+routed layout repairs hold to 12 ps as the layout tool extracts it.
+
 Port budgets
 ------------
 

@@ -101,11 +101,23 @@ wiring. A dash is a figure that the stage reached does not give.
      - 0
      - 10,851
 
-``signoff.csv`` holds the main figures of 05_power_grid, written by the
+   * - `07_hold_eco <07_hold_eco.rst>`_
+     - 7928756
+     - 2
+     - GDS, hold ECO, SIGNOFF PASS, recorded
+     - 74,862
+     - +30.5
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 11,084
+
+``signoff.csv`` holds the main figures of 07_hold_eco, written by the
 sign-off command with ``make signoff SIGNOFF_ARGS=--record``.
 
 ``placement.png`` is the placed design of 02_placement (cells grey, macros
 hatched), from ``make runs/placement.png``. ``layout.png`` is the routed
-layout of 05_power_grid without the M8 and M9 mesh, from
+layout of 07_hold_eco without the M8 and M9 mesh, from
 ``make runs/layout.png``. ``06_handoff_views.rst`` records the hand-off views
 built from that layout.
