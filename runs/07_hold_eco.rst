@@ -77,3 +77,9 @@ Sign-off reads 9.7 ps at FF, short of the 10 ps aimed at, on a path from
 ``u_base_setup.u_transform.job_first_beat[38]``. The ECO's buffers cost 2.1%
 of cell area and 0.2% of power, and setup and the clock tree were unchanged.
 The VDD drop keeps its margin of 0.08 points.
+
+A plain ``make signoff`` from a clean checkout of 9895a03, with the new
+``signoff.csv``, then passed every check, the record included::
+
+  PASS  record       32 of 32 items passed, 0 s
+  SIGNOFF PASS dsc_culler: 30 passed; not applicable: frozen, antenna, levels, faults
