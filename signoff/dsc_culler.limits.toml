@@ -85,3 +85,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_child_tests_per_lane_cycle"
 min = 0.95
+
+# outline frozen with the RTL: die 232.794 x 117.450 um
+[[goal]]
+figure = "die_area_um2"
+max = 27342
