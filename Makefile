@@ -144,10 +144,16 @@ $(VIEWS_DIR)/$(TOP)_ss.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef f
 $(VIEWS_DIR)/$(TOP)_ff.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views.sdc
 	$(call view,ff)
 
+$(VIEWS_DIR)/$(TOP)_shift_ss.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views_shift.sdc
+	$(call view,shift_ss)
+
+$(VIEWS_DIR)/$(TOP)_shift_ff.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views_shift.sdc
+	$(call view,shift_ff)
+
 $(VIEWS_DIR)/$(TOP).%.sdc: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl $(CONSTRAINTS)
 	$(call view,$*)
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib .func.sdc .shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .func.sdc .shift.sdc)
 
 .PHONY: views handoff view-check
 views: $(VIEW_FILES)
@@ -162,23 +168,31 @@ handoff: $(VIEW_FILES) $(FLOW_DIR)/final.gds $(FLOW_DIR)/10_final.v $(FLOW_DIR)/
 	cp $(FLOW_DIR)/10_final.odb $(HANDOFF_DIR)/$(TOP).odb
 	ls -l $(HANDOFF_DIR)
 
-# Each timing view against the flat block under one parent's constraints
+# Each timing view against the flat block under one parent's constraints of its mode
 VIEW_CHECK_DIR ?= build/view_check
+VIEW_CHECKS = $(TIMING_CORNERS) $(addprefix shift_,$(TIMING_CORNERS))
 
 view-check: $(VIEW_FILES) $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef $(FLOW_DIR)/10_final.v \
-    scripts/view_check_flat.tcl scripts/view_check_model.tcl scripts/view_slacks.tcl tests/cases/views/parent.sdc
+    scripts/view_check_flat.tcl scripts/view_check_model.tcl scripts/view_slacks.tcl \
+    tests/cases/views/parent.sdc tests/cases/views/parent_shift.sdc
 	mkdir -p $(VIEW_CHECK_DIR)
 	@failed=0; \
-	for corner in $(TIMING_CORNERS); do \
-	  log=$(VIEW_CHECK_DIR)/flat_$$corner.log; \
-	  if ! INPUT=$(FLOW_DIR)/10_final.odb SPEF=$(FLOW_DIR)/10_final.spef CORNER=$$corner \
-	      REPORT=$(VIEW_CHECK_DIR)/flat_$$corner.txt $(LAYOUT) scripts/view_check_flat.tcl > $$log 2>&1; then \
+	for view in $(VIEW_CHECKS); do \
+	  corner=$${view#shift_}; \
+	  if [ $$view = $$corner ]; then \
+	    mode=func; sdc=tests/cases/views/parent.sdc; \
+	  else \
+	    mode=shift; sdc=tests/cases/views/parent_shift.sdc; \
+	  fi; \
+	  log=$(VIEW_CHECK_DIR)/flat_$$view.log; \
+	  if ! INPUT=$(FLOW_DIR)/10_final.odb SPEF=$(FLOW_DIR)/10_final.spef CORNER=$$corner MODE=$$mode PARENT_SDC=$$sdc \
+	      REPORT=$(VIEW_CHECK_DIR)/flat_$$view.txt $(LAYOUT) scripts/view_check_flat.tcl > $$log 2>&1; then \
 	    tail -20 $$log; failed=1; continue; \
 	  fi; \
-	  log=$(VIEW_CHECK_DIR)/view_$$corner.log; \
-	  VIEW=$(VIEWS_DIR)/$(TOP)_$$corner.lib VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef NETLIST=$(FLOW_DIR)/10_final.v \
-	    WORK=$(VIEW_CHECK_DIR) FLAT=$(VIEW_CHECK_DIR)/flat_$$corner.txt REPORT=$(VIEW_CHECK_DIR)/view_$$corner.txt \
-	    $(LAYOUT) scripts/view_check_model.tcl > $$log 2>&1 || failed=1; \
+	  log=$(VIEW_CHECK_DIR)/view_$$view.log; \
+	  VIEW=$(VIEWS_DIR)/$(TOP)_$$view.lib VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef NETLIST=$(FLOW_DIR)/10_final.v \
+	    MODE=$$mode PARENT_SDC=$$sdc WORK=$(VIEW_CHECK_DIR) FLAT=$(VIEW_CHECK_DIR)/flat_$$view.txt \
+	    REPORT=$(VIEW_CHECK_DIR)/view_$$view.txt $(LAYOUT) scripts/view_check_model.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^(ok|FAIL|PASS)' $$log || { tail -20 $$log; failed=1; }; \
 	done; \
 	exit $$failed

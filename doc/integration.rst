@@ -6,7 +6,7 @@ placed in the ray-tracing unit between the traversal block on its west edge,
 the L1 fill source on its north edge and the intersection block on its east
 edge, with the APB bus, clocks, resets and scan on its south edge.
 ``make handoff`` collects the views below into ``build/handoff/`` from the
-routed layout. The LEF and the two Liberty views are also kept in ``views/``,
+routed layout. The LEF and the four Liberty views are also kept in ``views/``,
 and sign-off checks that the committed copies equal the rebuilt ones.
 
 Hand-off views
@@ -23,9 +23,10 @@ Hand-off views
    * - ``dsc_culler.lef``
      - Abstract with the signal pins, the supply pins and an obstruction of
        every routing layer from M1 to M9 over the whole outline
-   * - ``dsc_culler_ss.lib``, ``dsc_culler_ff.lib``
-     - Timing views in func mode at SS and FF, from the routed layout's
-       extracted parasitics
+   * - ``dsc_culler_ss.lib``, ``dsc_culler_ff.lib``,
+       ``dsc_culler_shift_ss.lib``, ``dsc_culler_shift_ff.lib``
+     - Timing views of func and shift mode at SS and FF, from the routed
+       layout's extracted parasitics (Clocks and timing views)
    * - ``dsc_culler.v``
      - Final netlist, scan chains and clock tree included
    * - ``dsc_culler.spef``
@@ -99,19 +100,55 @@ must arrive with the block's mean register arrival. In func mode ``clk_apb``
 is asynchronous to ``clk_core``, and every path between them inside the block
 is bounded and synchronized.
 
+Each timing view was written with one corner's libraries loaded and the
+constraints of one mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - File
+     - Mode
+     - Corner
+     - Use
+   * - ``dsc_culler_ss.lib``
+     - func
+     - SS
+     - Setup at the functional ports with ``clk_core`` at 909 ps
+   * - ``dsc_culler_ff.lib``
+     - func
+     - FF
+     - Hold at the functional ports
+   * - ``dsc_culler_shift_ss.lib``
+     - shift
+     - SS
+     - Setup of the parent's scan chains through the block at 100 MHz
+   * - ``dsc_culler_shift_ff.lib``
+     - shift
+     - FF
+     - Hold of the parent's scan chains through the block
+
 The timing views carry the block's own variation in their setup and hold
 checks (5% on cells and wires, 10% on the SRAM macros), and no driving cell,
 load or clock uncertainty. Their clock-to-output arcs carry no derate, so the
 parent applies its usual cell derate to the block's instance as to any other
-cell, and its own uncertainty at the block's pins. Under the parent
-constraints in ``tests/cases/views/parent.sdc``, ``make view-check`` compares
-the worst slack of each port group in each view with the flat block. The views
-read between 0.1 and 4.0 ps pessimistic at both corners
-(``runs/06_handoff_views.rst``).
+cell, and its own uncertainty at the block's pins.
 
-There is no timing view for shift mode. The scan ports are budgeted at 5 ns on
-``clk_apb`` with both clocks at 10 ns and aligned at the ports, and the parent
-times them with ``dsc_culler.shift.sdc`` or flat.
+The func views hold ``scan_en``, ``scan_mode`` and ``scan_in`` at 0, so they
+have no arcs at the scan inputs. The shift views hold ``scan_en``,
+``scan_mode`` and both resets at 1, which leaves these four pins without arcs,
+and the parent must hold them the same way in shift mode. Both clocks run at
+10 ns in shift mode and are timed as synchronous. Chains 0 to 6 start and end
+on ``clk_core`` and chain 7 on ``clk_apb``, and the parent times every scan
+port against ``clk_apb`` with a 5 ns budget, as ``dsc_culler.shift.sdc`` does.
+The functional ports keep their arcs in the shift views.
+
+Under the parent constraints in ``tests/cases/views/parent.sdc`` (func) and
+``tests/cases/views/parent_shift.sdc`` (shift), ``make view-check`` compares
+the worst setup and hold slack of each port group in each view with the flat
+block, and fails if a view reads more than 1 ps optimistic or 10 ps
+pessimistic. Every view reads between 0.1 and 3.6 ps pessimistic
+(``runs/09_shift_views.rst``).
 
 Hold at the block's pins
 ------------------------

@@ -39,26 +39,30 @@ if {$view in {func shift}} {
   exit
 }
 
-# One corner a session, so that each view gets its own corner's delays.
-switch $view {
-  ss {
-    set libs $slow_libs
-  }
-  ff {
-    set libs $fast_libs
-    foreach master $sram_masters {
-      lappend libs $lib_dir/$master.lib
-    }
-  }
-  default {
-    error "VIEW is $view, not lef, func, shift, ss or ff"
+# One corner a session, so that each view gets its own corner's delays. A func view is
+# named by its corner alone, a shift view by mode and corner (shift_ss).
+if {![regexp {^(?:(shift)_)?(ss|ff)$} $view -> mode corner]} {
+  error "VIEW is $view, not lef, func, shift, ss, ff, shift_ss or shift_ff"
+}
+if {$mode eq "shift"} {
+  set view_sdc constraints/views_shift.sdc
+  set note "$note, mode shift"
+} else {
+  set view_sdc constraints/views.sdc
+}
+if {$corner eq "ss"} {
+  set libs $slow_libs
+} else {
+  set libs $fast_libs
+  foreach master $sram_masters {
+    lappend libs $lib_dir/$master.lib
   }
 }
 foreach lib $libs {
   read_liberty $lib
 }
 read_spef $::env(SPEF)
-read_sdc constraints/views.sdc
+read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name dsc_culler_$view $output
-mark_generated $output "/* $note, corner $view */"
+mark_generated $output "/* $note, corner $corner */"

@@ -21,11 +21,11 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_spef $::env(SPEF)
-read_sdc tests/cases/views/parent.sdc
+read_sdc $::env(PARENT_SDC)
 
 # the block's own extra derate on its typical-only SRAM views, as in common.sdc
 set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
-report_port_slacks $::env(REPORT)
+report_port_slacks $::env(REPORT) $::env(MODE)

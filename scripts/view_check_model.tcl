@@ -32,8 +32,8 @@ read_lef $::env(VIEW_LEF)
 read_liberty $::env(VIEW)
 read_verilog $parent
 link_design parent
-read_sdc tests/cases/views/parent.sdc
-report_port_slacks $::env(REPORT)
+read_sdc $::env(PARENT_SDC)
+report_port_slacks $::env(REPORT) $::env(MODE)
 
 # The view may be at most 1 ps optimistic against the flat block, and at most 10 ps
 # pessimistic, in every port group.
