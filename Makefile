@@ -317,6 +317,32 @@ stall-paths: $(TIMING_INPUT) $(TIMING_SPEF) $(TIMING_SDC) $(CONSTRAINTS) scripts
     flow/route_settings.tcl $(FLOW_SETTINGS)
 	$(call timing_script,stall_paths)
 
+# worst setup paths at ss and hold paths at ff of each mode, for the closing record
+.PHONY: worst-paths
+TIMING_MODES := func shift
+
+worst-paths: $(TIMING_INPUT) $(TIMING_SPEF) $(CONSTRAINTS) scripts/worst_paths.tcl \
+    flow/route_settings.tcl $(FLOW_SETTINGS)
+	mkdir -p $(TIMING_DIR)
+	@failed=0; \
+	for mode in $(TIMING_MODES); do \
+	  for corner in $(TIMING_CORNERS); do \
+	    report=$(TIMING_DIR)/worst_paths_$${mode}_$$corner.txt; \
+	    log=$(TIMING_DIR)/worst_paths_$${mode}_$$corner.log; \
+	    rm -f $$report; \
+	    if INPUT=$(TIMING_INPUT) SPEF=$(TIMING_SPEF) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
+	        REPORT=$$report $(LAYOUT) scripts/worst_paths.tcl > $$log 2>&1; then \
+	      cat $$report; \
+	    else \
+	      failed=1; \
+	      cat $$report 2>/dev/null; \
+	      grep -q '^FAIL' $$report 2>/dev/null || tail -20 $$log; \
+	    fi; \
+	    echo; \
+	  done; \
+	done; \
+	exit $$failed
+
 # Sign-off of the level: the command itself, then the project's own checks on the final layout.
 .PHONY: signoff
 SIGNOFF_STEPS := signoff-run clock-report stall-paths scan-shift-final reset-x check-floorplan-final view-check

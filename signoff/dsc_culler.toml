@@ -122,3 +122,25 @@ built = "build/views/dsc_culler.lef"
 [[rebuilt]]
 committed = "views/dsc_culler_*.lib"
 built = "build/views/dsc_culler_*.lib"
+
+# the project's own timing scripts, each failed once on the final layout
+[[fault]]
+name = "clock_insertion_late"
+build = "cat tests/cases/timing/late_clock.sdc >> constraints/func.sdc"
+command = "make -o build/flow/10_final.odb -o build/flow/10_final.spef clock-report"
+says = "FAIL insertion delay"
+needs = ["build/flow/10_final.odb", "build/flow/10_final.spef"]
+
+[[fault]]
+name = "clock_skew_bound"
+build = "sed -i 's/^set skew_limit 80.0$/set skew_limit 10.0/' scripts/clock_report.tcl && grep -q '^set skew_limit 10.0$' scripts/clock_report.tcl"
+command = "make -o build/flow/10_final.odb -o build/flow/10_final.spef clock-report"
+says = "FAIL skew"
+needs = ["build/flow/10_final.odb", "build/flow/10_final.spef"]
+
+[[fault]]
+name = "stall_short_period"
+build = "cat tests/cases/timing/short_period.sdc >> constraints/func.sdc"
+command = "make -o build/flow/10_final.odb -o build/flow/10_final.spef stall-paths"
+says = "misses by"
+needs = ["build/flow/10_final.odb", "build/flow/10_final.spef"]
