@@ -34,6 +34,16 @@ proc clock_port {net} {
   return $port
 }
 
+# The clock gate whose output clocks a flop, or the port for an ungated flop. The tree
+# does not exist yet, so the gate drives the flop's clock net directly.
+proc clock_gate {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return [clock_port $net]
+}
+
 # scan flops by clock
 set flops(clk_core) {}
 set flops(clk_apb) {}
@@ -41,12 +51,13 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set port [clock_port $clock_net]
   if {![info exists flops($port)]} {
     error "[$inst getName] is clocked from '$port'"
   }
   lassign [$inst getLocation] x y
-  lappend flops($port) [list $inst $x $y]
+  lappend flops($port) [list $inst $x $y [clock_gate $clock_net]]
 }
 
 # A chain runs up one half of its slice and down the other, snaking across each
@@ -72,10 +83,38 @@ proc snake {members ascending} {
   return $order
 }
 
-proc chain_order {members} {
+proc location_order {members} {
   set members [lsort -integer -index 1 $members]
   set half [expr {[llength $members] / 2}]
   return [concat [snake [lrange $members 0 [expr {$half - 1}]] 1] [snake [lrange $members $half end] 0]]
+}
+
+# Branches of different clock gates can arrive tens of picoseconds apart, and a shift
+# link between them then needs hold buffers. So a chain visits the flops of one gate
+# together, in the order of the location snake, and takes the gates in the order of
+# their members' median place on that snake.
+proc chain_order {members} {
+  set order [location_order $members]
+  set places [dict create]
+  set index 0
+  foreach member $order {
+    dict lappend places [lindex $member 3] $index
+    incr index
+  }
+  set ranks {}
+  dict for {gate indices} $places {
+    lappend ranks [list $gate [lindex $indices [expr {[llength $indices] / 2}]]]
+  }
+  set grouped {}
+  foreach rank [lsort -integer -index 1 $ranks] {
+    set gate [lindex $rank 0]
+    foreach member $order {
+      if {[lindex $member 3] eq $gate} {
+        lappend grouped $member
+      }
+    }
+  }
+  return $grouped
 }
 
 # A chain must not end on a synchronizer's first stage, nor on a flop whose output
@@ -141,6 +180,18 @@ proc port_buffer {bterm name} {
   return $buffer
 }
 
+proc gate_changes {order} {
+  set changes 0
+  set previous [lindex $order 0 3]
+  foreach member $order {
+    if {[lindex $member 3] ne $previous} {
+      incr changes
+    }
+    set previous [lindex $member 3]
+  }
+  return $changes
+}
+
 proc stitch {chain order} {
   global block
   set input [$block findBTerm "scan_in\[$chain\]"]
@@ -185,21 +236,21 @@ set core [lsort -integer -index 1 $flops(clk_core)]
 set count [llength $core]
 file mkdir $::env(FLOW_DIR)/reports
 set report [open $::env(FLOW_DIR)/reports/scan_chains.txt w]
-puts $report "chain clock flops wire_um first last"
+puts $report "chain clock flops wire_um gate_changes first last"
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
   set order [fit_tail [chain_order [lrange $core $first $last]]]
   set length [stitch $chain $order]
-  puts $report [format "%d clk_core %d %.0f %s %s" $chain [llength $order] [expr {$length / double($dbu)}] \
-    [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+  puts $report [format "%d clk_core %d %.0f %d %s %s" $chain [llength $order] [expr {$length / double($dbu)}] \
+    [gate_changes $order] [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
 }
 
 # register file chain
 set order [fit_tail [chain_order $flops(clk_apb)]]
 set length [stitch $core_chains $order]
-puts $report [format "%d clk_apb %d %.0f %s %s" $core_chains [llength $order] [expr {$length / double($dbu)}] \
-  [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+puts $report [format "%d clk_apb %d %.0f %d %s %s" $core_chains [llength $order] [expr {$length / double($dbu)}] \
+  [gate_changes $order] [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
 close $report
 
 # every scan flop on a chain
