@@ -88,10 +88,22 @@ $(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl $(RO
 $(FLOW_DIR)/9_detail_route.odb: $(FLOW_DIR)/8_global_route.odb flow/detail_route.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
 	$(call stage,detail_route,$<)
 
-$(FLOW_DIR)/9_1_eco.odb: $(FLOW_DIR)/9_detail_route.odb flow/eco.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
-	$(call stage,eco,$<)
+# the ECO on the routed layout, one session a mode
+define eco_stage
+	mkdir -p $(FLOW_DIR)/logs
+	ECO_MODE=$(1) INPUT_DB=$(2) OUTPUT=$@ FLOW_DIR=$(FLOW_DIR) \
+	  /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/eco_$(1).time \
+	  $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/logs/eco_$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/eco_$(1).log; exit 1; }
+endef
 
-$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_1_eco.odb flow/finish.tcl $(ROUTE_SETTINGS)
+$(FLOW_DIR)/9_1_eco_shift.odb: $(FLOW_DIR)/9_detail_route.odb flow/eco.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
+	$(call eco_stage,shift,$<)
+
+$(FLOW_DIR)/9_2_eco_func.odb: $(FLOW_DIR)/9_1_eco_shift.odb flow/eco.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
+	$(call eco_stage,func,$<)
+
+$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_2_eco_func.odb flow/finish.tcl $(ROUTE_SETTINGS)
 	$(call stage,finish,$<)
 
 $(FLOW_DIR)/10_final.def: $(FLOW_DIR)/10_final.odb
@@ -118,7 +130,7 @@ $(FLOW_DIR)/reports/final_shift.txt: $(FLOW_DIR)/10_final.def $(FLOW_DIR)/report
 .PHONY: cts route eco final gds
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/9_detail_route.odb
-eco: $(FLOW_DIR)/9_1_eco.odb
+eco: $(FLOW_DIR)/9_2_eco_func.odb
 final: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/reports/final_func.txt $(FLOW_DIR)/reports/final_shift.txt
 gds: $(FLOW_DIR)/final.gds
 
@@ -342,6 +354,13 @@ worst-paths: $(TIMING_INPUT) $(TIMING_SPEF) $(CONSTRAINTS) scripts/worst_paths.t
 	  done; \
 	done; \
 	exit $$failed
+
+# hold buffers of the final layout by the class of end that each serves
+.PHONY: hold-buffers
+hold-buffers: $(FLOW_DIR)/10_final.def scripts/hold_buffers.tcl $(FLOW_SETTINGS)
+	DEF=$< openroad -exit -no_init -no_splash -threads $(THREADS) scripts/hold_buffers.tcl \
+	  > $(FLOW_DIR)/logs/hold_buffers.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/hold_buffers.log; exit 1; }
+	grep -v '^\[' $(FLOW_DIR)/logs/hold_buffers.log
 
 # Sign-off of the level: the command itself, then the project's own checks on the final layout.
 .PHONY: signoff

@@ -36,9 +36,7 @@ estimate_parasitics -placement
 report_figures func
 
 repair_timing -setup -setup_margin $setup_margin
-set_clock_uncertainty -hold $macro_hold_uncertainty [macro_clock_pins]
-repair_timing -hold -hold_margin $hold_margin
-unset_clock_uncertainty -hold [macro_clock_pins]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 estimate_parasitics -placement
 report_figures func
@@ -48,9 +46,7 @@ set_mode shift
 read_sdc $sdc_shift
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set_clock_uncertainty -hold $macro_hold_uncertainty [macro_clock_pins]
-repair_timing -hold -hold_margin $hold_margin
-unset_clock_uncertainty -hold [macro_clock_pins]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_connect
 check_placement

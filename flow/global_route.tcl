@@ -16,14 +16,13 @@ estimate_parasitics -global_routing
 report_figures func
 
 # The tree stage left the hold margin, so hold is repaired here only where an end
-# misses, which keeps the hold buffers few.
+# misses, and only to zero, which keeps the hold buffers few. Each repair to a margin
+# would lift every end under it again, and the ECO stage repairs on extracted wires.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-set_clock_uncertainty -hold $macro_hold_uncertainty [macro_clock_pins]
 if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin 0 {*}$hold_repair_options
 }
-unset_clock_uncertainty -hold [macro_clock_pins]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -33,15 +32,13 @@ set_mode shift
 read_sdc $sdc_shift
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-set_clock_uncertainty -hold $macro_hold_uncertainty [macro_clock_pins]
 if {[sta::worst_slack -min] < 0} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin 0 {*}$hold_repair_options
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
-unset_clock_uncertainty -hold [macro_clock_pins]
 global_connect
 check_placement
 report_figures shift

@@ -20,20 +20,35 @@ set clock_port_band {clk_core 45.45 clk_apb 500}
 set clock_delay_cell BUFx2_ASAP7_75t_L
 
 # repair
+# Setup is repaired to zero before routing, and to its margin by the ECO stage on
+# extracted wires.
 set setup_margin 0
-set hold_margin 5
-set eco_hold_margin 12
 
-# Global-route estimates overrate the long wires into the macros' M4 pins, which hides
-# up to 15 ps of hold there, so repair sees the macro clock pins with that much more
-# hold uncertainty than the SDC's 8 ps.
-set macro_hold_uncertainty 23
+# After the tree, hold is repaired to 6 ps above the SDC's uncertainty. At 95% of the
+# data ends within 30 ps of the target, extraction of the routed block read hold no
+# more than 5.8 ps below the placement estimate. The macro inputs read 6.1 ps below it
+# at the median and up to 27 ps at 1%, through the via stacks to the macros' clock pins.
+# Those, and the tail of the data ends, are left to the ECO stage, which repairs them
+# on extracted wires: a margin that covered them would pad every end for a few.
+set hold_margin 6
+
+# options of the layout tool's own hold repair, given by the make include
+set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+
+# The ECO times the wires with the layout tool's extraction. At the ends within 30 ps of
+# the target, the sign-off extraction read hold up to 8.2 ps below it, and setup at
+# least 2.9 ps above it. Setup is repaired to 28 ps to keep the 30 ps that the block
+# had at sign-off before.
+set eco_hold_margin 9
+set eco_setup_margin 28
 
 # routing
 set register_file_master fakeregfile_128x64
 set register_file_pin_strip 0.047
 set rcx_rules $platform_dir/rcx_patterns.rules
-set via_resistance {V1 0.0172 V2 0.0172 V3 0.0172 V4 0.0118 V5 0.0118 V6 0.0082 V7 0.0082 V8 0.0063}
+# Cut resistance in ohms for extraction. The platform's set_layer_rc gives the same
+# values in kilohms, the timer's unit.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 set fill_cells {}
 foreach vt {L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -62,9 +62,9 @@ proc read_libraries {} {
   }
 }
 
-proc read_timing {} {
+proc read_timing {{sdc ""}} {
   global platform_dir sdc_func dont_use_cells signal_layers clock_layers
-  read_sdc $sdc_func
+  read_sdc [expr {$sdc eq "" ? $sdc_func : $sdc}]
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
