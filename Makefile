@@ -38,7 +38,8 @@ counts:
 	$(MAKE) synth LANES=2
 	$(MAKE) synth LANES=4
 
-# layout stages, each from the database of the one before
+# layout stages, each from the database of the one before. A file that a stage writes
+# beside its database gets an empty recipe, so that make reads its new date.
 define stage
 	mkdir -p $(FLOW_DIR)/logs
 	NETLIST=$(NETLIST) INPUT_DB=$(2) OUTPUT=$@ FLOW_DIR=$(FLOW_DIR) \
@@ -65,8 +66,8 @@ $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl $(FL
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_SETTINGS)
 	$(call stage,detail_place,$<)
 
-$(FLOW_DIR)/6_detail_place.def: $(FLOW_DIR)/6_detail_place.odb
-$(FLOW_DIR)/6_detail_place.v: $(FLOW_DIR)/6_detail_place.odb
+$(FLOW_DIR)/6_detail_place.def: $(FLOW_DIR)/6_detail_place.odb ;
+$(FLOW_DIR)/6_detail_place.v: $(FLOW_DIR)/6_detail_place.odb ;
 
 $(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/6_detail_place.odb flow/report.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 	$(call stage,report,$<)
@@ -106,8 +107,8 @@ $(FLOW_DIR)/9_2_eco_func.odb: $(FLOW_DIR)/9_1_eco_shift.odb flow/eco.tcl $(ROUTE
 $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_2_eco_func.odb flow/finish.tcl $(ROUTE_SETTINGS)
 	$(call stage,finish,$<)
 
-$(FLOW_DIR)/10_final.def: $(FLOW_DIR)/10_final.odb
-$(FLOW_DIR)/10_final.v: $(FLOW_DIR)/10_final.odb
+$(FLOW_DIR)/10_final.def: $(FLOW_DIR)/10_final.odb ;
+$(FLOW_DIR)/10_final.v: $(FLOW_DIR)/10_final.odb ;
 
 # KLayout merges the routed DEF with the kit's cell layouts
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/10_final.def flow/gds.py
@@ -134,7 +135,7 @@ eco: $(FLOW_DIR)/9_2_eco_func.odb
 final: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/reports/final_func.txt $(FLOW_DIR)/reports/final_shift.txt
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/10_final.spef: $(FLOW_DIR)/reports/final_func.txt
+$(FLOW_DIR)/10_final.spef: $(FLOW_DIR)/reports/final_func.txt ;
 
 # hand-off views, each timing view in a session of its own
 VIEWS_DIR ?= build/views
@@ -271,7 +272,7 @@ check-placed: $(FLOW_DIR)/6_detail_place.odb scripts/check_placed.tcl $(CONSTRAI
 
 # The floorplan's starting utilization is read after the scan swap, so flow/scan_swap.tcl
 # writes a DEF beside its database.
-$(FLOW_DIR)/3_scan_swap.def: $(FLOW_DIR)/3_scan_swap.odb
+$(FLOW_DIR)/3_scan_swap.def: $(FLOW_DIR)/3_scan_swap.odb ;
 
 PLACED_DEF_FILE ?= $(FLOW_DIR)/6_detail_place.def
 FLOORPLAN_CHECK_INPUTS := PLACED_DEF=$(PLACED_DEF_FILE) START_DEF=$(FLOW_DIR)/3_scan_swap.def \
