@@ -16,9 +16,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # The mesh straps lie between two pairs of M6 straps, so that the stacked vias from
 # M5 land on no M6 strap of the other net. Every such gap holds a strap of each net,
-# because the bumps feed the thin M9 at single points 50 um apart.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.1
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.1
+# because the bumps feed the thin M9 at single points 50 um apart. At 1.7 um the two
+# straps and the 1 um spacing that wide M8 and M9 need fill the 5.4 um pitch exactly.
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.1
+add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -42,10 +43,11 @@ define_pdn_grid -name sram -macro -cells $plain_masters -halo 0.5 -grid_over_bou
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # The register files draw about six times the power density of the other macros.
-# Their own M5 straps, five times as dense, replace the core straps over them and
-# carry stacks of their own up to the mesh.
+# Their own M5 straps, ten times as dense, replace the core straps over them and
+# carry stacks of their own up to the mesh. At this pitch the current runs at most
+# 0.27 um along the macros' thin M4 supply pins.
 define_pdn_grid -name register_file -macro -cells $dense_strap_masters -halo 0.5 -grid_over_boundary
-add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid register_file -layers {M4 M5}
 add_pdn_connect -grid register_file -layers {M5 M6}
 add_pdn_connect -grid register_file -layers {M5 M8} -cut_pitch 0.078 -max_rows 8

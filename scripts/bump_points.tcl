@@ -1,8 +1,17 @@
-if {[llength $argv] != 1} {
-  puts stderr "usage: tclsh scripts/bump_points.tcl DEF"
+if {[llength $argv] ni {1 3}} {
+  puts stderr "usage: tclsh scripts/bump_points.tcl DEF ?OFFSET_X OFFSET_Y?"
   exit 1
 }
-set def_file [lindex $argv 0]
+lassign $argv def_file offset_x offset_y
+foreach offset {offset_x offset_y} {
+  if {[set $offset] eq ""} {
+    set $offset 0.0
+  }
+  if {![string is double -strict [set $offset]]} {
+    puts stderr "$offset must be a number in um, not '[set $offset]'"
+    exit 1
+  }
+}
 set bump_pitch 50.0
 set nets {VDD VSS}
 
@@ -81,10 +90,11 @@ proc nearest {values target} {
 }
 
 # Each rail has its bumps on a square lattice, with the VSS lattice offset by half a
-# pitch both ways, and the two lattices lie symmetric about the centre of the die.
+# pitch both ways. At no offset the two lattices lie symmetric about the centre of the
+# die. The offset moves both together, as a parent's bump map places them.
 lassign [lmap value $die {expr {double($value) / $units}}] die_left die_bottom die_right die_top
-set center_x [expr {($die_left + $die_right) / 2.0}]
-set center_y [expr {($die_bottom + $die_top) / 2.0}]
+set center_x [expr {($die_left + $die_right) / 2.0 + $offset_x}]
+set center_y [expr {($die_bottom + $die_top) / 2.0 + $offset_y}]
 set quarter [expr {$bump_pitch / 4.0}]
 set origins [dict create \
   VDD [list [expr {$center_x - $quarter}] [expr {$center_y - $quarter}]] \

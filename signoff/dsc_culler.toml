@@ -8,30 +8,28 @@ def = "build/flow/10_final.def"
 gds = "build/flow/final.gds"
 
 [power]
-# the parent's supply bumps at a 50 um pitch; tclsh scripts/bump_points.tcl build/flow/10_final.def
+# the parent's supply bumps at a 50 um pitch, each rail at the lattice phase worst for it:
+# VDD from tclsh scripts/bump_points.tcl build/flow/10_final.def 29.5 21.5
+# VSS from tclsh scripts/bump_points.tcl build/flow/10_final.def 4.5 47.75
 sources.VDD = [
-  ["M9", 5.780, 48.980],
-  ["M9", 48.980, 48.980],
-  ["M9", 113.780, 48.980],
-  ["M9", 156.980, 48.980],
-  ["M9", 200.180, 48.980],
-  ["M9", 5.780, 92.180],
-  ["M9", 48.980, 92.180],
-  ["M9", 113.780, 92.180],
-  ["M9", 156.980, 92.180],
-  ["M9", 200.180, 92.180],
+  ["M9", 32.780, 16.580],
+  ["M9", 81.380, 16.580],
+  ["M9", 135.380, 16.580],
+  ["M9", 183.980, 16.580],
+  ["M9", 32.780, 65.180],
+  ["M9", 81.380, 65.180],
+  ["M9", 135.380, 65.180],
+  ["M9", 183.980, 65.180],
 ]
 sources.VSS = [
-  ["M9", 24.780, 24.780],
-  ["M9", 89.580, 24.780],
-  ["M9", 132.780, 24.780],
-  ["M9", 175.980, 24.780],
-  ["M9", 219.180, 24.780],
-  ["M9", 24.780, 67.980],
-  ["M9", 89.580, 67.980],
+  ["M9", 35.580, 19.380],
+  ["M9", 84.180, 19.380],
+  ["M9", 132.780, 19.380],
+  ["M9", 181.380, 19.380],
+  ["M9", 35.580, 67.980],
+  ["M9", 84.180, 67.980],
   ["M9", 132.780, 67.980],
-  ["M9", 175.980, 67.980],
-  ["M9", 219.180, 67.980],
+  ["M9", 181.380, 67.980],
 ]
 
 [[mode]]
