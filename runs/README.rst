@@ -113,11 +113,58 @@ wiring. A dash is a figure that the stage reached does not give.
      - 0
      - 11,084
 
-``signoff.csv`` holds the main figures of 07_hold_eco, written by the
+   * - `08_ir_phase <08_ir_phase.rst>`_
+     - 504f438 and 275edcf
+     - 2
+     - GDS, power and IR over the bump phases
+     - 64,842
+     - +35.1
+     - 0
+     - +2.9 (FF, final report)
+     - 0
+     - 0 router
+     - 10,253
+
+   * - `09_shift_views <09_shift_views.rst>`_
+     - bf7d4a7
+     - 2
+     - views and view check on a working build
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - `10_hold_buffers <10_hold_buffers.rst>`_
+     - 504f438
+     - 2
+     - GDS, full sign-off (record fails)
+     - 64,863
+     - +36.1
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 10,252
+
+   * - `11_closing_signoff <11_closing_signoff.rst>`_
+     - f97a3ec
+     - 2
+     - GDS, SIGNOFF OPEN (IR listed), recorded
+     - 64,842
+     - +35.1
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 10,253
+
+``signoff.csv`` holds the main figures of 11_closing_signoff, written by the
 sign-off command with ``make signoff SIGNOFF_ARGS=--record``.
 
 ``placement.png`` is the placed design of 02_placement (cells grey, macros
 hatched), from ``make runs/placement.png``. ``layout.png`` is the routed
-layout of 07_hold_eco without the M8 and M9 mesh, from
-``make runs/layout.png``. ``06_handoff_views.rst`` records the hand-off views
-built from that layout.
+layout of 11_closing_signoff without the M8 and M9 mesh, from
+``make runs/layout.png``.
