@@ -35,7 +35,7 @@ Hand-off views
      - The block's constraints for each mode, with the port budgets resolved
        against the built clock tree
    * - ``dsc_culler.odb``
-     - Routed database
+     - Routed database, in the layout tool's own format (``tools/README.rst``)
 
 Pins
 ----
@@ -74,29 +74,87 @@ block, since the abstract obstructs every routing layer.
      - M7
      - 17.0 to 215.8 from the west
 
+Port budgets
+------------
+
+Every functional port has a maximum external delay and a minimum of 0, on
+inputs and outputs alike. The delays are counted from the clock at the
+neighbouring blocks' registers, which the parent must balance with the block's
+mean register arrival (Clocks and timing views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - External delay
+     - Left inside the block at SS
+   * - ``ray_*``, ``desc_*``
+     - west
+     - ``clk_core``
+     - 364 ps
+     - 518 ps
+   * - ``fill_*``
+     - north
+     - ``clk_core``
+     - 500 ps
+     - 382 ps
+   * - ``cand_*``
+     - east
+     - ``clk_core``
+     - 364 ps
+     - 518 ps
+   * - ``apb_*``
+     - south
+     - ``clk_apb``
+     - 5 ns
+     - 4.973 ns
+   * - ``scan_*`` (shift mode)
+     - south
+     - ``clk_apb``
+     - 5 ns
+     - 4.973 ns
+
+The share inside the block is the period less the external delay and the
+27 ps setup uncertainty. The paths from ``rst_core_n`` to ``ray_ready``,
+``desc_ready``, ``fill_ready`` and ``cand_valid``, and from ``rst_apb_n`` to
+``apb_pready``, are bounded to one period of their clock less the output
+delay, as ``doc/specification.rst`` (Port budgets) gives.
+
 Supplies
 --------
 
-``VDD`` and ``VSS`` are pins on the block's M8 and M9 mesh of 1.6 µm straps
-at a 5.4 µm pitch, and the parent's bumps land on the M9 straps. The block
-was signed off with each rail fed from bumps on a 50 µm lattice, the VSS
-lattice offset by half a pitch, at the nearest crossing of that rail's M9 and
-M8 straps. The static drop at SS is then 2.92% on VDD and 2.42% on VSS,
-against 3% per rail, so VDD keeps only 0.08 points of margin. With the chip's
-bump map, the parent must give the block its real feed points (written by
-``scripts/bump_points.tcl`` into ``signoff/dsc_culler.toml``) and run the
-block's IR analysis again. The parent's own drop adds to the block's, so the
-3% must be shared between the levels.
+``VDD`` and ``VSS`` are pins on the block's M8 and M9 mesh of 1.7 µm straps
+at a 5.4 µm pitch, and the parent's bumps land on the M9 straps. The static
+drop at SS is judged with each rail fed from bumps on a 50 µm lattice, the
+VSS lattice offset by half a pitch, each bump at the nearest crossing of its
+rail's M9 and M8 straps (``scripts/bump_points.tcl``, which takes the
+lattice's offset). Over the phases of that lattice the drop runs from about
+1.1% to 3.4% on VDD and from 1.3% to 3.5% on VSS, and it is worst where a
+lattice column falls just east of the die and a row just north of it, which
+leaves a register file at the east edge 55 µm from the nearest bump. The
+sign-off configuration feeds each rail at its worst phase, where the block
+misses the 3% limit (3.37% on VDD, 3.52% on VSS, ``runs/08_ir_phase.rst``).
+
+The block holds 3% per rail if the parent's bump map puts a VDD bump and a
+VSS bump on the block's M9 straps within 40 µm of the centre of each east
+register file, at (227.5, 17.9) µm and (227.5, 99.6) µm in block
+coordinates. With the chip's bump map, the parent must give the block its real
+feed points (in ``signoff/dsc_culler.toml``) and run the block's IR analysis
+again. The parent's own drop adds to the block's, so the 3% must be shared
+between the levels.
 
 Clocks and timing views
 -----------------------
 
 ``clk_core`` enters at the middle of the south edge. Its tree reaches the
-registers 218 to 239 ps after the pin at SS and about 142 ps at FF, with 20.9
-and 14.6 ps of skew. The timing views give these delays as the clock tree path
-of ``clk_core``, and the parent balances its tree with them, because the port
-budgets are referred to the clock at the neighbouring blocks' registers, which
-must arrive with the block's mean register arrival. In func mode ``clk_apb``
+registers 225 to 248 ps after the pin at SS (mean 233 ps) and 134 to 151 ps at
+FF (mean 141 ps), with 23.5 and 17.2 ps of skew, macros included. The timing
+views give these delays as the clock tree path of ``clk_core``, and the parent
+balances its tree with them, because the port budgets are referred to the
+clock at the neighbouring blocks' registers, which must arrive with the
+block's mean register arrival. In func mode ``clk_apb``
 is asynchronous to ``clk_core``, and every path between them inside the block
 is bounded and synchronized.
 
@@ -147,60 +205,89 @@ Under the parent constraints in ``tests/cases/views/parent.sdc`` (func) and
 ``tests/cases/views/parent_shift.sdc`` (shift), ``make view-check`` compares
 the worst setup and hold slack of each port group in each view with the flat
 block, and fails if a view reads more than 1 ps optimistic or 10 ps
-pessimistic. Every view reads between 0.1 and 3.6 ps pessimistic
-(``runs/09_shift_views.rst``).
+pessimistic. Every view reads between 0.2 and 4.6 ps pessimistic
+(``runs/11_closing_signoff.rst``).
 
 Hold at the block's pins
 ------------------------
 
 The block meets hold with a minimum external delay of 0 at every port. At
-sign-off its least hold slack beyond the 8 ps uncertainty is 9.7 ps at FF
-(ports included) and 24.9 ps at SS, kept for the few picoseconds that flat
-timing of the parent can lose against the block alone. The parent must keep its minimum delays into the
+sign-off its least hold slack beyond the 8 ps uncertainty is 6.0 ps at FF and
+18.0 ps at SS, over all paths, ports included. The timing views read hold at
+the ports no better than the flat block does, so the parent needs no margin
+of its own for the block. The parent must keep its minimum delays into the
 block at 0 or more against the block's mean clock arrival, and check hold at
 the block's pins at FF with the views.
 
 Resets and bring-up
 -------------------
 
-Each reset must be asserted for at least 44 ns. Either may be released
-first. While ``rst_core_n`` is asserted and until its release is
-synchronized, the ray, descriptor and fill ports refuse transfers and
-``cand_valid`` is low, so the neighbouring blocks need no reset sequencing of
-their own. The behaviour of each reset alone and together is given in
-``doc/specification.rst`` (Resets) and ``doc/interface.rst``.
+Each reset must be asserted for at least 44 ns, which is long enough for the
+request and acknowledge between the clocks to settle in both domains during a
+transfer. Either may be released first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_core_n``
+     - 44 ns
+     - Every job, context, ray slot, queue pointer, outstanding count,
+       reservation, bank state and word count, the stall register, the
+       counters and the core copy of the configuration. SRAM contents are
+       kept.
+   * - ``rst_apb_n``
+     - 44 ns
+     - The APB-side registers, which return to their reset values and are
+       sent to the core after the release.
+
+While ``rst_core_n`` is asserted and until its release is synchronized, the
+ray, descriptor and fill ports refuse transfers and ``cand_valid`` is low, so
+the neighbouring blocks need no reset sequencing of their own. During an APB
+reset ``apb_pready`` is low. The behaviour of each reset alone and together is
+given in ``doc/specification.rst`` (Resets) and ``doc/interface.rst``.
 
 Scan
 ----
 
-Scan is full, in eight chains, each on the ``scan_in`` and ``scan_out`` bit of
-its number. ``scan_en`` and ``scan_mode`` are both 1 in shift mode and 0 in
-func mode, and both resets must stay released while the chains shift.
+Scan is full, in eight chains, each from the ``scan_in`` bit to the
+``scan_out`` bit of its number. ``scan_en`` and ``scan_mode`` are both 1 in
+shift mode and 0 in func mode, both clocks run at 10 ns, and both resets must
+stay released while the chains shift. Each chain takes the flops of one clock
+gate together.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
+     - Ports
      - Clock
      - Flops
      - Output
    * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_core``
      - 1,919
      - inverted
    * - 1, 2
+     - ``scan_in[1]`` to ``[2]``, ``scan_out[1]`` to ``[2]``
      - ``clk_core``
      - 1,920
      - as shifted in
    * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
      - ``clk_core``
      - 1,919
      - inverted
    * - 4, 5, 6
+     - ``scan_in[4]`` to ``[6]``, ``scan_out[4]`` to ``[6]``
      - ``clk_core``
      - 1,920
      - as shifted in
    * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_apb``
      - 65
      - inverted
@@ -209,3 +296,14 @@ The lengths and polarities are those of the final netlist, as read by
 ``make scan-shift`` and shown by its shift simulation. The test pattern
 generator must read them from the netlist of each release, since a new layout
 restitches the chains.
+
+Estimates
+---------
+
+The SRAM macros have only a typical timing view, with no corners. Every figure
+that passes through them is therefore an estimate: the setup and hold slack at
+the macros' pins and on the paths from their outputs (with a 10% derate on the
+macros' own delays at every corner), and the power and static IR drop, which
+take the macros' power from the specification's figures (3 mW for each pyramid
+and ray buffer macro, 1.5 mW for each queue register file) rather than from a
+model.

@@ -745,13 +745,15 @@ Test
      - 1
 
 Scan is full. Every flip-flop except the reset synchronizers is a mux-D scan
-flop, swapped after floorplan and stitched by location after global placement
-into eight chains. Chains 0 to 6 are on ``clk_core`` and chain 7 is on
-``clk_apb``, each on the scan port bit of its number. ``scan_out`` is 0 in the
-RTL and is driven by the chains once they are stitched. No chain ends on the
-first stage of a synchronizer. ``scan_mode`` bypasses the reset synchronizers,
-and ``scan_en`` drives the test enable of every clock gate, so every gated
-register shifts.
+flop, swapped after floorplan and stitched after global placement into eight
+chains. Each chain takes the flops of one clock gate together, in order of
+location, because branches of different gates can arrive tens of picoseconds
+apart and a shift link between them needs hold buffers. Chains 0 to 6 are on
+``clk_core`` and chain 7 is on ``clk_apb``, each on the scan port bit of its
+number. ``scan_out`` is 0 in the RTL and is driven by the chains once they are
+stitched. No chain ends on the first stage of a synchronizer. ``scan_mode``
+bypasses the reset synchronizers, and ``scan_en`` drives the test enable of
+every clock gate, so every gated register shifts.
 
 Clock gates (``dsc_clock_gate``, the kit's latch-based ICG) sit on each lane
 stage, the parent stage, each context entry, the frozen sequencer stages and
@@ -955,10 +957,13 @@ also at the fast corner. The setup uncertainty is 27 ps and the hold
 uncertainty 8 ps on both clocks, which leaves 882 ps of every ``clk_core``
 cycle for clock-to-output, logic and setup.
 
-Hold keeps about 10 ps of slack beyond its uncertainty at both corners on the
-extracted routed layout, because flat timing of a block inside its parent can
-read hold a few picoseconds worse than the block alone. An ECO stage on the
-routed layout repairs hold to 12 ps as the layout tool extracts it.
+Hold is met beyond its uncertainty at both corners on the extracted routed
+layout. It is repaired to 6 ps after the clock tree, and an ECO stage on the
+routed layout repairs the rest on extracted wires, to 9 ps as the layout tool
+extracts them, which covers the largest difference seen against the sign-off
+extraction (8.2 ps). The same stage repairs setup to 28 ps. The timing views
+read hold at the ports no better than flat timing of the block does, so the
+parent needs no margin of its own for the block.
 
 Port budgets
 ------------
