@@ -161,6 +161,18 @@ wiring. A dash is a figure that the stage reached does not give.
      - 0
      - 10,253
 
+   * - `12_release <12_release.rst>`_
+     - 68260b0
+     - 2
+     - GDS, release sign-off: SIGNOFF FAIL (IR only); plain: SIGNOFF OPEN
+     - 64,842
+     - +35.1
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 10,253
+
 ``signoff.csv`` holds the main figures of 11_closing_signoff, written by the
 sign-off command with ``make signoff SIGNOFF_ARGS=--record``.
 
