@@ -160,7 +160,11 @@ the current layout, the committed func views now differ (1 entry each), since
 they were written from the earlier one. They are to be written again from the
 final layout.
 
-Not run: a whole sign-off, the func and shift views in a real parent, and any
+On the closing layout of ``11_closing_signoff.rst``, written from a clean
+checkout, the same check read every view 0.2 to 4.6 ps pessimistic, in both
+modes at both corners.
+
+Not run here: a whole sign-off, the func and shift views in a real parent, and any
 timer other than the layout tool's. ``make handoff`` ran only to see that it
 copies the shift views. The views give only the paths that start or end at a
 port, so the chains inside the block are checked by the block's own sign-off
