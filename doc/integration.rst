@@ -126,21 +126,21 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on the block's M8 and M9 mesh of 1.7 µm straps
-at a 5.4 µm pitch, and the parent's bumps land on the M9 straps. The static
-drop at SS is judged with each rail fed from bumps on a 50 µm lattice, the
-VSS lattice offset by half a pitch, each bump at the nearest crossing of its
-rail's M9 and M8 straps (``scripts/bump_points.tcl``, which takes the
-lattice's offset). Over the phases of that lattice the drop runs from about
-1.1% to 3.4% on VDD and from 1.3% to 3.5% on VSS, and it is worst where a
-lattice column falls just east of the die and a row just north of it, which
-leaves a register file at the east edge 55 µm from the nearest bump. The
-sign-off configuration feeds each rail at its worst phase, where the block
-misses the 3% limit (3.37% on VDD, 3.52% on VSS, ``runs/08_ir_phase.rst``).
+at a 5.4 µm pitch, and the parent's bumps land on the M9 straps. Below the
+mesh, the east 81 µm of the core has extra M6 straps of both nets
+(``doc/specification.rst``, Power grid). The static drop at SS is judged with
+each rail fed from bumps on a 50 µm lattice, the VSS lattice offset by half a
+pitch, each bump at the nearest crossing of its rail's M9 and M8 straps
+(``scripts/bump_points.tcl``, which takes the lattice's offset). The drop is
+worst where a lattice column falls just east of the die and a row just north
+of it, which leaves a register file at the east edge 55 µm from the nearest
+bump. The sign-off configuration feeds each rail at that worst phase, where
+the drop is 2.86% on VDD and 2.95% on VSS against the 3% limit
+(``runs/13_east_band_m6.rst``).
 
-The block holds 3% per rail if the parent's bump map puts a VDD bump and a
-VSS bump on the block's M9 straps within 40 µm of the centre of each east
-register file, at (227.5, 17.9) µm and (227.5, 99.6) µm in block
-coordinates. With the chip's bump map, the parent must give the block its real
+The block held 3% per rail at every phase of the 50 µm lattice that was
+solved, 87 for VDD and 92 for VSS, each bump on one point of its rail's M9
+straps. With the chip's bump map, the parent must give the block its real
 feed points (in ``signoff/dsc_culler.toml``) and run the block's IR analysis
 again. The parent's own drop adds to the block's, so the 3% must be shared
 between the levels.

@@ -933,12 +933,19 @@ Power grid
 
 Standard-cell rows have M1 rails with M2 over them. M5 and M6 straps cover the
 whole core and the macros, where the M5 straps reach the macros' M4 supply
-pins. An M8 and M9 mesh of 1.6 µm straps at a 5.4 µm pitch forms the block's
+pins. An M8 and M9 mesh of 1.7 µm straps at a 5.4 µm pitch forms the block's
 supply pins. M7 carries signals and via stacks only, and signals are routed on
 M1 to M7. The stacks from M5 to M8 have at most eight rows of cuts, which keeps
 their M6 landing under the 640 nm width rule and gives V7 its M7 enclosure. The
 register files draw about six times the power density of the other macros, so
-their M5 straps are at a 1.08 µm pitch.
+their M5 straps are at a 0.54 µm pitch.
+
+The register files at the east edge lie farthest from the bumps, and M8 alone
+would carry their current east from the last bump column. Over the east 81 µm
+of the core, M6 therefore takes a share of it. Each M8 strap there has a
+0.608 µm M6 strap below it, which encloses the M6 landings of its stacks, and
+each M6 strap of the core pairs has a twin with its own vias, 0.384 µm further
+from the other net. The band takes 15% of the core's M6 routing resource.
 
 Static IR drop must stay within 3% per rail at the slow corner, which is
 18.9 mV on VDD and on VSS at 0.63 V. It is computed with the macro powers in the

@@ -53,6 +53,163 @@ add_pdn_connect -grid register_file -layers {M5 M6}
 add_pdn_connect -grid register_file -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen -failed_via_report $::env(FLOW_DIR)/logs/pdn_failed_vias.txt
+
+# East band M6. At the worst phase of the bump lattice the east register files lie
+# 43 um east of the last bump column, and M8 alone carries that current. Over the
+# east 81 um, each M8 strap gets an M6 strap below it that encloses the M6 landings
+# of its via stacks, and each M6 strap of the core pairs gets two copies with their
+# vias: a twin 0.384 um further from the other net, and a strap in the 2.1 um
+# between the two nets' landings, 0.3 um from its own net's. The straps end where
+# the core pairs end, short of the east pins, and break around any other M6 shape
+# of the grid that they would come closer to than 48 nm.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m6 [[ord::get_db_tech] findLayer M6]
+set core [$block getCoreArea]
+set band_left [expr {[$core xMax] - round(81.0 * $dbu)}]
+set band_left [expr {$band_left - $band_left % 32}]
+set copy_shifts {VDD {384 3172} VSS {-384 2344}}
+
+proc grid_m6_shapes {net} {
+  set shapes {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        if {[regexp {^(VIA56|via5_6|via6_7)_} [[$box getBlockVia] getName]]} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M6"} {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# pieces of a strap from left to right between bottom and top that keep clear of
+# every shape, each at least one strap pitch long
+proc clear_pieces {left bottom right top shapes} {
+  set pieces [list [list $left $right]]
+  foreach shape $shapes {
+    lassign $shape x1 y1 x2 y2
+    if {$y2 <= $bottom - 48 || $y1 >= $top + 48} continue
+    set cut_left [expr {$x1 - 96}]
+    set cut_right [expr {$x2 + 96}]
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece from to
+      if {$cut_right <= $from || $cut_left >= $to} {
+        lappend kept $piece
+        continue
+      }
+      if {$cut_left > $from} { lappend kept [list $from $cut_left] }
+      if {$cut_right < $to} { lappend kept [list $cut_right $to] }
+    }
+    set pieces $kept
+  }
+  set result {}
+  foreach piece $pieces {
+    lassign $piece from to
+    set from [expr {$from + (32 - $from % 32) % 32}]
+    set to [expr {$to - $to % 32}]
+    if {$to - $from >= 5400} { lappend result [list $from $to] }
+  }
+  return $result
+}
+
+# Over the SRAMs signals have M5 to M7 alone, so the strap between the landings
+# keeps off them.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set obstacles [concat [grid_m6_shapes [$block findNet VDD]] [grid_m6_shapes [$block findNet VSS]]]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set m8_centres {}
+  set pair_straps {}
+  set pair_vias {}
+  set landings {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via_name [[$box getBlockVia] getName]
+        if {[string match via5_6_120_288_* $via_name]} {
+          lappend pair_vias $box
+        } elseif {[regexp {^(VIA56|via6_7)_} $via_name]} {
+          lappend landings [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M8"} {
+        lappend m8_centres [expr {([$box yMin] + [$box yMax]) / 2}]
+      } elseif {$layer eq "M6" && [$box getDY] == 288 && [$box xMax] > $band_left} {
+        lappend pair_straps $box
+      }
+    }
+  }
+  set band_right 0
+  foreach box $pair_straps {
+    set band_right [expr {max($band_right, [$box xMax])}]
+  }
+
+  # under the M8 straps, around the net's own landings
+  set band_wire [odb::dbSWire_create $net ROUTED]
+  set under_count 0
+  foreach centre $m8_centres {
+    set bottom [expr {$centre - 304}]
+    set top [expr {$centre + 304}]
+    set others {}
+    foreach shape $obstacles {
+      lassign $shape x1 y1 x2 y2
+      if {$shape in $landings && $y1 >= $bottom && $y2 <= $top} continue
+      lappend others $shape
+    }
+    foreach piece [clear_pieces $band_left $bottom $band_right $top $others] {
+      lassign $piece left right
+      odb::dbSBox_create $band_wire $m6 $left $bottom $right $top STRIPE
+      lappend obstacles [list $left $bottom $right $top]
+      incr under_count
+    }
+  }
+
+  # copies of the pair straps
+  set copy_count 0
+  foreach shift [dict get $copy_shifts $net_name] {
+    set keep_off $obstacles
+    if {$shift == [lindex [dict get $copy_shifts $net_name] end]} {
+      set keep_off [concat $keep_off $macro_boxes]
+    }
+    foreach box $pair_straps {
+      set bottom [expr {[$box yMin] + $shift}]
+      set top [expr {[$box yMax] + $shift}]
+      if {$bottom < [$core yMin] || $top > [$core yMax]} continue
+      set pieces [clear_pieces [expr {max([$box xMin], $band_left)}] $bottom [$box xMax] $top $keep_off]
+      foreach piece $pieces {
+        lassign $piece left right
+        odb::dbSBox_create $band_wire $m6 $left $bottom $right $top STRIPE
+        lappend obstacles [list $left $bottom $right $top]
+        incr copy_count
+        foreach via $pair_vias {
+          set x [expr {([$via xMin] + [$via xMax]) / 2}]
+          set y [expr {([$via yMin] + [$via yMax]) / 2}]
+          if {$x - 60 >= $left && $x + 60 <= $right && $y > [$box yMin] && $y < [$box yMax]} {
+            odb::dbSBox_create $band_wire [$via getBlockVia] $x [expr {$y + $shift}] STRIPE
+          }
+        }
+      }
+    }
+  }
+  puts [format "east band %s: %d straps under M8, %d copies of pair straps, from x %.3f to %.3f um" \
+    $net_name $under_count $copy_count [expr {$band_left / double($dbu)}] \
+    [expr {$band_right / double($dbu)}]]
+}
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 

@@ -12,14 +12,14 @@ gds = "build/flow/final.gds"
 # VDD from tclsh scripts/bump_points.tcl build/flow/10_final.def 29.5 21.5
 # VSS from tclsh scripts/bump_points.tcl build/flow/10_final.def 4.5 47.75
 sources.VDD = [
-  ["M9", 32.780, 16.580],
-  ["M9", 81.380, 16.580],
-  ["M9", 135.380, 16.580],
-  ["M9", 183.980, 16.580],
-  ["M9", 32.780, 65.180],
-  ["M9", 81.380, 65.180],
-  ["M9", 135.380, 65.180],
-  ["M9", 183.980, 65.180],
+  ["M9", 32.880, 16.680],
+  ["M9", 81.480, 16.680],
+  ["M9", 135.480, 16.680],
+  ["M9", 184.080, 16.680],
+  ["M9", 32.880, 65.280],
+  ["M9", 81.480, 65.280],
+  ["M9", 135.480, 65.280],
+  ["M9", 184.080, 65.280],
 ]
 sources.VSS = [
   ["M9", 35.580, 19.380],
