@@ -173,10 +173,46 @@ wiring. A dash is a figure that the stage reached does not give.
      - 0
      - 10,253
 
-``signoff.csv`` holds the main figures of 11_closing_signoff, written by the
+   * - `13_east_band_m6 <13_east_band_m6.rst>`_
+     - 1e3a9c4
+     - 2
+     - GDS; power, IR and layout checks of sign-off, IR over the bump phases
+     - 64,782
+     - +33.5
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - -
+
+   * - `14_port_hold_buffers <14_port_hold_buffers.rst>`_
+     - ec67cce, trial scripts not committed
+     - 2
+     - GDS for each trial; clocks and slack of sign-off on two trials
+     - 64,770 (best trial)
+     - +37.8
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - -
+
+   * - `15_closing_signoff <15_closing_signoff.rst>`_
+     - ec67cce
+     - 2
+     - GDS, SIGNOFF PASS, recorded
+     - 64,782
+     - +33.5
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 10,246
+
+``signoff.csv`` holds the main figures of 15_closing_signoff, written by the
 sign-off command with ``make signoff SIGNOFF_ARGS=--record``.
 
 ``placement.png`` is the placed design of 02_placement (cells grey, macros
 hatched), from ``make runs/placement.png``. ``layout.png`` is the routed
-layout of 11_closing_signoff without the M8 and M9 mesh, from
+layout of 15_closing_signoff without the M8 and M9 mesh, from
 ``make runs/layout.png``.

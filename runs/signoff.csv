@@ -16,16 +16,16 @@ dsc_culler,bench_survivors_per_parent,2.066
 dsc_culler,bench_survivors_per_parent_low_survival,1.456
 dsc_culler,bench_workload_window_end_ns,3639.7
 dsc_culler,bench_workload_window_start_ns,799.7
-dsc_culler,cell_area_um2,10253.3
+dsc_culler,cell_area_um2,10245.6
 dsc_culler,core_area_um2,26589.8
 dsc_culler,die_area_um2,27341.7
 dsc_culler,excepted_endpoints,979
 dsc_culler,exceptions,15
-dsc_culler,hold_slack_ns,0.006032
+dsc_culler,hold_slack_ns,0.006423
 dsc_culler,max_delays_ns,10.909
 dsc_culler,period_ns,0.909
-dsc_culler,power_mw,47.0495
-dsc_culler,setup_slack_ns,0.035092
+dsc_culler,power_mw,47.0646
+dsc_culler,setup_slack_ns,0.033497
 dsc_culler,synth_cells,57200
 dsc_culler,timed_endpoints,55790
-dsc_culler,wire_length_um,388850
+dsc_culler,wire_length_um,389428
