@@ -209,6 +209,18 @@ wiring. A dash is a figure that the stage reached does not give.
      - 0
      - 10,246
 
+   * - `16_release <16_release.rst>`_
+     - 4b45303
+     - 2
+     - GDS, release sign-off and plain sign-off: SIGNOFF PASS
+     - 64,782
+     - +33.5
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 10,246
+
 ``signoff.csv`` holds the main figures of 15_closing_signoff, written by the
 sign-off command with ``make signoff SIGNOFF_ARGS=--record``.
 
