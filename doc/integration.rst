@@ -149,8 +149,8 @@ Clocks and timing views
 -----------------------
 
 ``clk_core`` enters at the middle of the south edge. Its tree reaches the
-registers 225 to 248 ps after the pin at SS (mean 233 ps) and 134 to 151 ps at
-FF (mean 141 ps), with 23.5 and 17.2 ps of skew, macros included. The timing
+registers 227 to 248 ps after the pin at SS (mean 234 ps) and 135 to 152 ps at
+FF (mean 142 ps), with 21.3 and 17.0 ps of skew, macros included. The timing
 views give these delays as the clock tree path of ``clk_core``, and the parent
 balances its tree with them, because the port budgets are referred to the
 clock at the neighbouring blocks' registers, which must arrive with the
@@ -205,15 +205,15 @@ Under the parent constraints in ``tests/cases/views/parent.sdc`` (func) and
 ``tests/cases/views/parent_shift.sdc`` (shift), ``make view-check`` compares
 the worst setup and hold slack of each port group in each view with the flat
 block, and fails if a view reads more than 1 ps optimistic or 10 ps
-pessimistic. Every view reads between 0.2 and 4.6 ps pessimistic
-(``runs/11_closing_signoff.rst``).
+pessimistic. Every view reads between 0.2 and 4.5 ps pessimistic
+(``runs/15_closing_signoff.rst``).
 
 Hold at the block's pins
 ------------------------
 
 The block meets hold with a minimum external delay of 0 at every port. At
-sign-off its least hold slack beyond the 8 ps uncertainty is 6.0 ps at FF and
-18.0 ps at SS, over all paths, ports included. The timing views read hold at
+sign-off its least hold slack beyond the 8 ps uncertainty is 6.4 ps at FF and
+13.6 ps at SS, over all paths, ports included. The timing views read hold at
 the ports no better than the flat block does, so the parent needs no margin
 of its own for the block. The parent must keep its minimum delays into the
 block at 0 or more against the block's mean clock arrival, and check hold at
