@@ -210,7 +210,7 @@ wiring. A dash is a figure that the stage reached does not give.
      - 10,246
 
    * - `16_release <16_release.rst>`_
-     - 4b45303
+     - 66d7c5c (and 4b45303)
      - 2
      - GDS, release sign-off and plain sign-off: SIGNOFF PASS
      - 64,782
