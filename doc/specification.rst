@@ -433,6 +433,16 @@ parent's pyramid read at the bank's macro pins.
 At two lanes the parent is issued in two consecutive cycles, children 0 and 1
 first, and its entry is written in cycle 11.
 
+At four lanes the context index of the read stage fans out to the select of
+every geometry field of the context table, across a column twice as wide, and
+after placement that path was 100 ps short. The sequencer therefore also keeps
+eight one-hot copies of the index, one for each geometry field, and each field
+is selected by its own copy. A copy is loaded from the decoded issue-stage
+index with the read stage's enable, so it equals the decoded read-stage index
+in every cycle, and the sequencer asserts that it does. This moves the decoder
+across the register and duplicates the register, and the cycle behaviour is
+unchanged. At two lanes the index register alone selects.
+
 Latency bound
 -------------
 

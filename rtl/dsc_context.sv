@@ -1,4 +1,6 @@
-module dsc_context (
+module dsc_context #(
+  parameter int LANES = 2
+) (
   input  logic                              clk,
   input  logic                              reset_n,
   input  logic                              scan_en,
@@ -13,6 +15,7 @@ module dsc_context (
   input  logic [2:0]                        release_index,
 
   input  logic [2:0]                        read_a_index,
+  input  logic [7:0][7:0]                   read_a_select,
   output logic [37:0]                       read_a_p0x,
   output logic [37:0]                       read_a_p0y,
   output logic [37:0]                       read_a_e1x,
@@ -91,7 +94,20 @@ module dsc_context (
   // port A, geometry for the parent stage
   logic [GEOMETRY_WIDTH-1:0] geometry_a;
 
-  assign geometry_a = geometry[read_a_index];
+  if (LANES == 4) begin : g_select
+    always_comb begin
+      geometry_a = '0;
+      for (int field = 0; field < 8; field++) begin
+        for (int e = 0; e < CONTEXTS; e++) begin
+          if (read_a_select[field][e]) begin
+            geometry_a[field * INTERVAL_WIDTH +: INTERVAL_WIDTH] |= geometry[e][field * INTERVAL_WIDTH +: INTERVAL_WIDTH];
+          end
+        end
+      end
+    end
+  end else begin : g_index
+    assign geometry_a = geometry[read_a_index];
+  end
   assign read_a_p0x = geometry_a[CTX_P0X-CTX_P0X +: INTERVAL_WIDTH];
   assign read_a_p0y = geometry_a[CTX_P0Y-CTX_P0X +: INTERVAL_WIDTH];
   assign read_a_e1x = geometry_a[CTX_E1X-CTX_P0X +: INTERVAL_WIDTH];

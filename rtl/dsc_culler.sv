@@ -1,5 +1,9 @@
+`ifndef DSC_LANES
+`define DSC_LANES 2
+`endif
+
 module dsc_culler #(
-  parameter int LANES = 2
+  parameter int LANES = `DSC_LANES
 ) (
   input  logic         clk_core,
   input  logic         clk_apb,
@@ -198,6 +202,7 @@ module dsc_culler #(
 
   // context table
   logic [2:0] parent_context;
+  logic [7:0][7:0] parent_context_select;
   logic [37:0] context_p0x;
   logic [37:0] context_p0y;
   logic [37:0] context_e1x;
@@ -213,7 +218,9 @@ module dsc_culler #(
   logic output_bank;
   logic [1:0] output_levels;
 
-  dsc_context u_context (
+  dsc_context #(
+    .LANES(LANES)
+  ) u_context (
     .clk(clk_core),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
@@ -226,6 +233,7 @@ module dsc_culler #(
     .release_valid(release_valid),
     .release_index(release_context),
     .read_a_index(parent_context),
+    .read_a_select(parent_context_select),
     .read_a_p0x(context_p0x),
     .read_a_p0y(context_p0y),
     .read_a_e1x(context_e1x),
@@ -316,6 +324,7 @@ module dsc_culler #(
     .parent_inverted(parent_inverted),
     .parent_mode(parent_mode),
     .parent_context(parent_context),
+    .parent_context_select(parent_context_select),
     .stall(stall),
     .stall_next(stall_next),
     .survive(survive),

@@ -25,6 +25,7 @@ module dsc_sequencer #(
   output logic                 parent_inverted,
   output logic [1:0]           parent_mode,
   output logic [2:0]           parent_context,
+  output logic [7:0][7:0]      parent_context_select,
   output logic                 stall,
   output logic                 stall_next,
   input  logic [LANES-1:0]     survive,
@@ -295,6 +296,26 @@ module dsc_sequencer #(
   assign parent_inverted = read_stage.tag.inverted;
   assign parent_mode = read_stage.tag.mode;
   assign parent_context = read_stage.tag.ctx;
+
+  // At four lanes the context table's read port is steered by one-hot copies of the read
+  // stage's context, one copy for each geometry field. Each copy is the decoded read stage
+  // register, so it takes the same value in every cycle.
+  if (LANES == 4) begin : g_context_select
+    logic [7:0][7:0] select;
+
+    always_ff @(posedge read_clk) begin
+      for (int field = 0; field < 8; field++) begin
+        select[field] <= 8'(1) << issue_stage.tag.ctx;
+      end
+    end
+
+    assign parent_context_select = select;
+
+    select_a: assert property (@(posedge clk) disable iff (!reset_n)
+      select == {8{8'(1) << read_stage.tag.ctx}});
+  end else begin : g_context_index
+    assign parent_context_select = '0;
+  end
 
   // tags beside the parent stage and the lanes, cycles 2 to 9
   parent_tag_t tags [1:9];
