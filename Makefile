@@ -2,7 +2,21 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 TOP := dsc_culler
+
+# Both blocks have the top module dsc_culler. The released one is built at two
+# lanes in build/, the derivative at four lanes in a folder of its own.
+BLOCKS := dsc_culler dsc_culler_quad
+BLOCK ?= dsc_culler
+ifeq ($(BLOCK),dsc_culler)
 LANES ?= 2
+BUILD_DIR := build
+else ifeq ($(BLOCK),dsc_culler_quad)
+LANES := 4
+BUILD_DIR := build/dsc_culler_quad
+export BLOCK_SETTINGS := flow/dsc_culler_quad.tcl
+else
+$(error unknown block $(BLOCK))
+endif
 
 ifneq ($(wildcard design.json),)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -13,9 +27,12 @@ endif
 
 SYNTH_DIR ?= build/synth/lanes$(LANES)
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= $(BUILD_DIR)/flow
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-FLOW_SETTINGS := flow/settings.tcl
+FLOW_SETTINGS := flow/settings.tcl $(BLOCK_SETTINGS)
+EQUIVALENCE_DIR ?= $(BUILD_DIR)/equivalence
+SCAN_DIR ?= $(BUILD_DIR)/scan
+RESET_DIR ?= $(BUILD_DIR)/reset
 
 include tools/equivalence.mk
 include tools/scan.mk
@@ -78,7 +95,7 @@ $(FLOW_DIR)/placement.png: $(FLOW_DIR)/6_detail_place.def flow/image.tcl
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/image.log; exit 1; }
 
-ROUTE_SETTINGS := flow/settings.tcl flow/route_settings.tcl
+ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl
 
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_detail_place.odb flow/cts.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
 	$(call stage,cts,$<)
@@ -138,8 +155,8 @@ gds: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/10_final.spef: $(FLOW_DIR)/reports/final_func.txt ;
 
 # hand-off views, each timing view in a session of its own
-VIEWS_DIR ?= build/views
-HANDOFF_DIR ?= build/handoff
+VIEWS_DIR ?= $(BUILD_DIR)/views
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 VIEW_INPUTS = INPUT_DB=$(FLOW_DIR)/10_final.odb SPEF=$(FLOW_DIR)/10_final.spef OUTPUT=$@ FLOW_DIR=$(FLOW_DIR)
 
 define view
@@ -148,25 +165,25 @@ define view
 	  || { tail -20 $(@D)/$(1).log; exit 1; }
 endef
 
-$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/10_final.odb flow/views.tcl
+$(VIEWS_DIR)/$(BLOCK).lef: $(FLOW_DIR)/10_final.odb flow/views.tcl
 	$(call view,lef)
 
-$(VIEWS_DIR)/$(TOP)_ss.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views.sdc
+$(VIEWS_DIR)/$(BLOCK)_ss.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views.sdc
 	$(call view,ss)
 
-$(VIEWS_DIR)/$(TOP)_ff.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views.sdc
+$(VIEWS_DIR)/$(BLOCK)_ff.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views.sdc
 	$(call view,ff)
 
-$(VIEWS_DIR)/$(TOP)_shift_ss.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views_shift.sdc
+$(VIEWS_DIR)/$(BLOCK)_shift_ss.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views_shift.sdc
 	$(call view,shift_ss)
 
-$(VIEWS_DIR)/$(TOP)_shift_ff.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views_shift.sdc
+$(VIEWS_DIR)/$(BLOCK)_shift_ff.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views_shift.sdc
 	$(call view,shift_ff)
 
-$(VIEWS_DIR)/$(TOP).%.sdc: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl $(CONSTRAINTS)
+$(VIEWS_DIR)/$(BLOCK).%.sdc: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl $(CONSTRAINTS)
 	$(call view,$*)
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .func.sdc .shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(BLOCK),.lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .func.sdc .shift.sdc)
 
 .PHONY: views handoff view-check
 views: $(VIEW_FILES)
@@ -175,14 +192,14 @@ handoff: $(VIEW_FILES) $(FLOW_DIR)/final.gds $(FLOW_DIR)/10_final.v $(FLOW_DIR)/
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(VIEW_FILES) $(HANDOFF_DIR)/
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(FLOW_DIR)/10_final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(FLOW_DIR)/10_final.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp $(FLOW_DIR)/10_final.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(BLOCK).gds
+	cp $(FLOW_DIR)/10_final.v $(HANDOFF_DIR)/$(BLOCK).v
+	cp $(FLOW_DIR)/10_final.spef $(HANDOFF_DIR)/$(BLOCK).spef
+	cp $(FLOW_DIR)/10_final.odb $(HANDOFF_DIR)/$(BLOCK).odb
 	ls -l $(HANDOFF_DIR)
 
 # Each timing view against the flat block under one parent's constraints of its mode
-VIEW_CHECK_DIR ?= build/view_check
+VIEW_CHECK_DIR ?= $(BUILD_DIR)/view_check
 VIEW_CHECKS = $(TIMING_CORNERS) $(addprefix shift_,$(TIMING_CORNERS))
 
 view-check: $(VIEW_FILES) $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef $(FLOW_DIR)/10_final.v \
@@ -203,7 +220,7 @@ view-check: $(VIEW_FILES) $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef $(F
 	    tail -20 $$log; failed=1; continue; \
 	  fi; \
 	  log=$(VIEW_CHECK_DIR)/view_$$view.log; \
-	  VIEW=$(VIEWS_DIR)/$(TOP)_$$view.lib VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef NETLIST=$(FLOW_DIR)/10_final.v \
+	  VIEW=$(VIEWS_DIR)/$(BLOCK)_$$view.lib VIEW_LEF=$(VIEWS_DIR)/$(BLOCK).lef NETLIST=$(FLOW_DIR)/10_final.v \
 	    MODE=$$mode PARENT_SDC=$$sdc WORK=$(VIEW_CHECK_DIR) FLAT=$(VIEW_CHECK_DIR)/flat_$$view.txt \
 	    REPORT=$(VIEW_CHECK_DIR)/view_$$view.txt $(LAYOUT) scripts/view_check_model.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^(ok|FAIL|PASS)' $$log || { tail -20 $$log; failed=1; }; \
@@ -230,35 +247,49 @@ report: $(FLOW_DIR)/reports/summary.txt
 image: $(FLOW_DIR)/placement.png
 
 early: $(FLOW_DIR)/6_detail_place.def
-	signoff run signoff/$(TOP).toml --early $< --out build/signoff_early
+	signoff run signoff/$(BLOCK).toml --early $< --out $(BUILD_DIR)/signoff_early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
 .PHONY: ci signoff-function check-placed check-floorplan check-floorplan-selftest
 
-CI_STEPS := signoff-function place check-placed equivalence early check-floorplan check-floorplan-selftest \
-  scan-shift reset-x
+CI_STEPS_dsc_culler := signoff-function place check-placed equivalence early check-floorplan \
+  check-floorplan-selftest scan-shift reset-x
+CI_STEPS_dsc_culler_quad := signoff-function place check-placed equivalence early check-floorplan
+SIGNOFF_FUNCTION_dsc_culler := lock,design,bench,coverage,mutants
+SIGNOFF_FUNCTION_dsc_culler_quad := lock,design,bench
+CI_DIR := build/ci
 
-# Every step runs even after one fails, so that a landing shows all of its faults at once.
+# The blocks run side by side, each writing its own list of steps. Every step runs
+# even after one fails, so that a landing shows all of its faults at once.
 ci:
-	mkdir -p build/ci
-	rm -f build/ci/steps.txt
+	mkdir -p $(CI_DIR)
+	rm -f $(CI_DIR)/steps.txt $(addprefix $(CI_DIR)/,$(addsuffix .txt,$(BLOCKS)))
+	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix ci-,$(BLOCKS)); \
+	status=$$?; \
+	for block in $(BLOCKS); do \
+	  sed "s/\$$/ ($$block)/" $(CI_DIR)/$$block.txt >> $(CI_DIR)/steps.txt || status=1; \
+	done; \
+	cat $(CI_DIR)/steps.txt; \
+	exit $$status
+
+.PHONY: $(addprefix ci-,$(BLOCKS))
+$(addprefix ci-,$(BLOCKS)): ci-%:
 	@failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    echo "pass $$step" >> build/ci/steps.txt; \
+	for step in $(CI_STEPS_$*); do \
+	  echo "== $* $$step"; \
+	  if $(MAKE) --no-print-directory BLOCK=$* $$step; then \
+	    echo "pass $$step" >> $(CI_DIR)/$*.txt; \
 	  else \
-	    echo "fail $$step" >> build/ci/steps.txt; \
+	    echo "fail $$step" >> $(CI_DIR)/$*.txt; \
 	    failed=1; \
 	  fi; \
 	done; \
-	cat build/ci/steps.txt; \
 	exit $$failed
 
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(THREADS)
+	signoff run signoff/$(BLOCK).toml --only $(SIGNOFF_FUNCTION_$(BLOCK)) --out $(BUILD_DIR)/signoff_ci -j $(THREADS)
 
 check-placed: $(FLOW_DIR)/6_detail_place.odb scripts/check_placed.tcl $(CONSTRAINTS) $(FLOW_SETTINGS)
 	mkdir -p $(FLOW_DIR)/logs
@@ -276,7 +307,7 @@ $(FLOW_DIR)/3_scan_swap.def: $(FLOW_DIR)/3_scan_swap.odb ;
 
 PLACED_DEF_FILE ?= $(FLOW_DIR)/6_detail_place.def
 FLOORPLAN_CHECK_INPUTS := PLACED_DEF=$(PLACED_DEF_FILE) START_DEF=$(FLOW_DIR)/3_scan_swap.def \
-  FLOW_SETTINGS=$(FLOW_SETTINGS)
+  FLOW_SETTINGS=flow/settings.tcl
 FLOORPLAN_CHECK_TOOL := openroad -exit -no_init -no_splash -threads $(THREADS)
 
 check-floorplan: $(PLACED_DEF_FILE) $(FLOW_DIR)/3_scan_swap.def $(FLOW_SETTINGS) scripts/check_floorplan.tcl
@@ -289,8 +320,8 @@ check-floorplan: $(PLACED_DEF_FILE) $(FLOW_DIR)/3_scan_swap.def $(FLOW_SETTINGS)
 
 check-floorplan-selftest: $(FLOW_DIR)/6_detail_place.def $(FLOW_DIR)/3_scan_swap.def $(FLOW_SETTINGS) \
     scripts/check_floorplan.tcl scripts/check_floorplan_selftest.tcl $(wildcard tests/cases/floorplan/*.tcl)
-	rm -rf build/check_floorplan_selftest
-	$(FLOORPLAN_CHECK_INPUTS) CHECK_COMMAND="$(FLOORPLAN_CHECK_TOOL)" SELFTEST_DIR=build/check_floorplan_selftest \
+	rm -rf $(BUILD_DIR)/check_floorplan_selftest
+	$(FLOORPLAN_CHECK_INPUTS) CHECK_COMMAND="$(FLOORPLAN_CHECK_TOOL)" SELFTEST_DIR=$(BUILD_DIR)/check_floorplan_selftest \
 	  tclsh scripts/check_floorplan_selftest.tcl
 
 .PHONY: clock-report stall-paths
@@ -298,7 +329,7 @@ check-floorplan-selftest: $(FLOW_DIR)/6_detail_place.def $(FLOW_DIR)/3_scan_swap
 TIMING_INPUT ?= $(FLOW_DIR)/10_final.odb
 TIMING_SPEF ?= $(FLOW_DIR)/10_final.spef
 TIMING_SDC ?= constraints/func.sdc
-TIMING_DIR ?= build/timing_scripts
+TIMING_DIR ?= $(BUILD_DIR)/timing_scripts
 TIMING_CORNERS := ss ff
 TIMING_INPUTS = INPUT=$(TIMING_INPUT) SPEF=$(TIMING_SPEF) SDC=$(TIMING_SDC) LANES=$(LANES)
 
@@ -367,25 +398,37 @@ hold-buffers: $(FLOW_DIR)/10_final.def scripts/hold_buffers.tcl $(FLOW_SETTINGS)
 .PHONY: signoff
 SIGNOFF_STEPS := signoff-run clock-report stall-paths scan-shift-final reset-x check-floorplan-final view-check
 
+SIGNOFF_DIR := build/signoff_steps
+
+# both blocks side by side, each with its own steps
 signoff:
-	mkdir -p build/signoff_steps
-	rm -f build/signoff_steps/steps.txt
+	mkdir -p $(SIGNOFF_DIR)
+	rm -f $(SIGNOFF_DIR)/steps.txt $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .txt,$(BLOCKS)))
+	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix signoff-,$(BLOCKS)); \
+	status=$$?; \
+	for block in $(BLOCKS); do \
+	  sed "s/\$$/ ($$block)/" $(SIGNOFF_DIR)/$$block.txt >> $(SIGNOFF_DIR)/steps.txt || status=1; \
+	done; \
+	cat $(SIGNOFF_DIR)/steps.txt; \
+	exit $$status
+
+.PHONY: $(addprefix signoff-,$(BLOCKS))
+$(addprefix signoff-,$(BLOCKS)): signoff-%:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    echo "pass $$step" >> build/signoff_steps/steps.txt; \
+	  echo "== $* $$step"; \
+	  if $(MAKE) --no-print-directory BLOCK=$* $$step; then \
+	    echo "pass $$step" >> $(SIGNOFF_DIR)/$*.txt; \
 	  else \
-	    echo "fail $$step" >> build/signoff_steps/steps.txt; \
+	    echo "fail $$step" >> $(SIGNOFF_DIR)/$*.txt; \
 	    failed=1; \
 	  fi; \
 	done; \
-	cat build/signoff_steps/steps.txt; \
 	exit $$failed
 
 .PHONY: signoff-run scan-shift-final check-floorplan-final
 signoff-run: $(NETLIST) $(FLOW_DIR)/10_final.def $(FLOW_DIR)/final.gds $(VIEW_FILES)
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 scan-shift-final: $(FLOW_DIR)/10_final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/10_final.v

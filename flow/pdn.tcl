@@ -56,7 +56,7 @@ pdngen -failed_via_report $::env(FLOW_DIR)/logs/pdn_failed_vias.txt
 
 # East band M6. At the worst phase of the bump lattice the east register files lie
 # 43 um east of the last bump column, and M8 alone carries that current. Over the
-# east 81 um, each M8 strap gets an M6 strap below it that encloses the M6 landings
+# east band, each M8 strap gets an M6 strap below it that encloses the M6 landings
 # of its via stacks, and each M6 strap of the core pairs gets two copies with their
 # vias: a twin 0.384 um further from the other net, and a strap in the 2.1 um
 # between the two nets' landings, 0.3 um from its own net's. The straps end where
@@ -66,7 +66,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m6 [[ord::get_db_tech] findLayer M6]
 set core [$block getCoreArea]
-set band_left [expr {[$core xMax] - round(81.0 * $dbu)}]
+set band_left [expr {[$core xMax] - round($east_band_width * $dbu)}]
 set band_left [expr {$band_left - $band_left % 32}]
 set copy_shifts {VDD {384 3172} VSS {-384 2344}}
 

@@ -43,6 +43,7 @@ set scan_pin_layer M7
 
 # power grid
 set dense_strap_masters {fakeregfile_128x64}
+set east_band_width 81.0
 
 # routing
 set signal_layers M2-M7
@@ -68,4 +69,9 @@ proc read_timing {{sdc ""}} {
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# a derivative's own settings
+if {[info exists ::env(BLOCK_SETTINGS)]} {
+  source $::env(BLOCK_SETTINGS)
 }
