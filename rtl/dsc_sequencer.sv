@@ -312,7 +312,7 @@ module dsc_sequencer #(
     assign parent_context_select = select;
 
     select_a: assert property (@(posedge clk) disable iff (!reset_n)
-      select == {8{8'(1) << read_stage.tag.ctx}});
+      read_stage.tag.valid |-> select == {8{8'(1) << read_stage.tag.ctx}});
   end else begin : g_context_index
     assign parent_context_select = '0;
   end
