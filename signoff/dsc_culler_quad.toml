@@ -17,25 +17,45 @@ gds = "build/dsc_culler_quad/flow/final.gds"
 # VDD from tclsh scripts/bump_points.tcl build/dsc_culler_quad/flow/10_final.def 29.5 21.5
 # VSS from tclsh scripts/bump_points.tcl build/dsc_culler_quad/flow/10_final.def 4.5 47.75
 sources.VDD = [
-  ["M9", 32.880, 16.680],
-  ["M9", 81.480, 16.680],
-  ["M9", 135.480, 16.680],
-  ["M9", 184.080, 16.680],
-  ["M9", 32.880, 65.280],
-  ["M9", 81.480, 65.280],
-  ["M9", 135.480, 65.280],
-  ["M9", 184.080, 65.280],
+  ["M9", 43.680, 22.080],
+  ["M9", 92.280, 22.080],
+  ["M9", 140.880, 22.080],
+  ["M9", 189.480, 22.080],
+  ["M9", 243.480, 22.080],
+  ["M9", 43.680, 70.680],
+  ["M9", 92.280, 70.680],
+  ["M9", 140.880, 70.680],
+  ["M9", 189.480, 70.680],
+  ["M9", 243.480, 70.680],
+  ["M9", 43.680, 119.280],
+  ["M9", 92.280, 119.280],
+  ["M9", 140.880, 119.280],
+  ["M9", 189.480, 119.280],
+  ["M9", 243.480, 119.280],
 ]
 sources.VSS = [
-  ["M9", 35.580, 19.380],
-  ["M9", 84.180, 19.380],
-  ["M9", 132.780, 19.380],
-  ["M9", 181.380, 19.380],
-  ["M9", 35.580, 67.980],
-  ["M9", 84.180, 67.980],
-  ["M9", 132.780, 67.980],
-  ["M9", 181.380, 67.980],
+  ["M9", 40.980, 24.780],
+  ["M9", 89.580, 24.780],
+  ["M9", 143.580, 24.780],
+  ["M9", 192.180, 24.780],
+  ["M9", 240.780, 24.780],
+  ["M9", 40.980, 73.380],
+  ["M9", 89.580, 73.380],
+  ["M9", 143.580, 73.380],
+  ["M9", 192.180, 73.380],
+  ["M9", 240.780, 73.380],
+  ["M9", 40.980, 121.980],
+  ["M9", 89.580, 121.980],
+  ["M9", 143.580, 121.980],
+  ["M9", 192.180, 121.980],
+  ["M9", 240.780, 121.980],
 ]
+
+# the issue schedule at one parent per cycle, which only four lanes reach
+[[extra_bench]]
+top = "dsc_culler_quad_tb"
+files = ["model/dsc_model_pkg.sv", "tb/dsc_culler_tb_pkg.sv", "tb/dsc_culler_quad_tb.sv"]
+plusargs = ["+test=schedule"]
 
 [[mode]]
 name = "func"
