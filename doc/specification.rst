@@ -580,21 +580,21 @@ At two survivors per parent a job has 1, 2, 4 and 8 parents on its four levels,
 cycle at four lanes and one per two cycles at two lanes, argued as follows.
 
 *Loop latency.* A parent's entry is written in cycle 10 at four lanes. The work
-queue is read in cycle 11, its data is valid in cycle 12, and a child can be
-issued in cycle 13. The loop latency R is therefore 13 cycles at four lanes and
-14 at two.
+queue is read in cycle 11, its data is valid in cycle 12 and lands in the
+fetch register in cycle 13, and the first child drives the bank pins in cycle
+14. The loop latency R is therefore 14 cycles at four lanes and 15 at two.
 
 *Job residence.* A job's levels follow each other at intervals of R, and its
 eight leaf-level parents take 8 issue slots at four lanes and 16 at two. With
 the leaf write and about three cycles to the end beat, a job stays in flight
-about 60 cycles at four lanes and about 70 at two.
+about 63 cycles at four lanes and about 75 at two.
 
 *Jobs in flight.* By Little's law, the jobs in flight equal the job rate times
 the residence. One parent per cycle needs a job every 15 cycles, which gives
-60/15 = 4 jobs in flight at four lanes. One parent per two cycles needs a job
-every 30 cycles, which gives 70/30, about 2.3 jobs, at two lanes. The
+63/15, about 4.2 jobs in flight, at four lanes. One parent per two cycles needs
+a job every 30 cycles, which gives 75/30, about 2.5 jobs, at two lanes. The
 reservation admits six four-level jobs, and the 8 contexts and 64 ray slots
-admit more, which leaves a margin of 1.5 at four lanes and 2.6 at two. The six
+admit more, which leaves a margin of 1.4 at four lanes and 2.4 at two. The six
 jobs are staggered, so the narrow top levels of some overlap the wide bottom
 levels of others.
 
@@ -609,7 +609,7 @@ be at least (90 + 85)/15, about 12, at four lanes and (180 + 85)/30, about 9,
 at two. The workload uses 12.
 
 At one survivor per parent a job holds a single parent in the loop at a time,
-and the six-job limit gives about 6/13 of a parent per cycle at four lanes. The
+and the six-job limit gives about 6/14 of a parent per cycle at four lanes. The
 bench run ``+test=cull`` reports that figure, which is not held to the goal.
 
 Pyramid banks
