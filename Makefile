@@ -37,6 +37,7 @@ RESET_DIR ?= $(BUILD_DIR)/reset
 include tools/equivalence.mk
 include tools/scan.mk
 include tools/reset.mk
+include scripts/release_equivalence.mk
 
 .PHONY: synth counts floorplan pdn place report image early clean-flow
 .DELETE_ON_ERROR:
@@ -255,7 +256,7 @@ clean-flow:
 .PHONY: ci signoff-function check-placed check-floorplan check-floorplan-selftest
 
 CI_STEPS_dsc_culler := signoff-function place check-placed equivalence early check-floorplan \
-  check-floorplan-selftest scan-shift reset-x
+  check-floorplan-selftest scan-shift reset-x release-equivalence
 CI_STEPS_dsc_culler_quad := signoff-function place check-placed equivalence early check-floorplan
 SIGNOFF_FUNCTION_dsc_culler := lock,design,bench,coverage,mutants
 SIGNOFF_FUNCTION_dsc_culler_quad := lock,design,bench
