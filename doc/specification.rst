@@ -957,6 +957,14 @@ of the core, M6 therefore takes a share of it. Each M8 strap there has a
 each M6 strap of the core pairs has a twin with its own vias, 0.384 µm further
 from the other net. The band takes 15% of the core's M6 routing resource.
 
+At four lanes the die is 16 µm wider but has the same four bump columns, and
+the east bumps feed the whole east side. The band there spans 178.5 µm, over
+the lane column, PYR1 and the east band. Its strap between the two nets'
+landings is 0.544 µm wide, and the east 81 µm get M5 pairs of their own midway
+between the core pairs, with stacks to M8. The band's west end lies midway
+between two columns of M6 landings, because an end 65 nm from one left the
+router with spacing markers.
+
 Static IR drop must stay within 3% per rail at the slow corner, which is
 18.9 mV on VDD and on VSS at 0.63 V. It is computed with the macro powers in the
 memory table and the cell activity of ``+test=workload``, with feed points at

@@ -52,6 +52,21 @@ add_pdn_connect -grid register_file -layers {M4 M5}
 add_pdn_connect -grid register_file -layers {M5 M6}
 add_pdn_connect -grid register_file -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
+# A block may add M5 pairs midway between the core pairs over the east
+# east_band_m5_width um of the core. They carry stacks to M8 of their own, and
+# the last one lies west of the last core pair, so that the M6 pairs, which end
+# at their last M5 pair, keep clear of the east pins.
+if {[info exists east_band_m5_width]} {
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set core_left [expr {[$core xMin] / double($dbu)}]
+  set core_right [expr {[$core xMax] / double($dbu)}]
+  set first [expr {0.3 + 2.7 + 5.4 * ceil(($core_right - $east_band_m5_width - $core_left - 3.0) / 5.4)}]
+  set count [expr {int(floor(($core_right - $core_left - $first - 0.312 - 2.7) / 5.4)) + 1}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $first \
+    -number_of_straps $count
+}
+
 pdngen -failed_via_report $::env(FLOW_DIR)/logs/pdn_failed_vias.txt
 
 # East band M6. At the worst phase of the bump lattice the east register files lie
@@ -69,6 +84,14 @@ set core [$block getCoreArea]
 set band_left [expr {[$core xMax] - round($east_band_width * $dbu)}]
 set band_left [expr {$band_left - $band_left % 32}]
 set copy_shifts {VDD {384 3172} VSS {-384 2344}}
+
+# A block may widen the middle straps with east_band_middle_width. Each grows toward
+# the other net's middle strap, away from its own net's landings.
+set middle_growth {VDD 0 VSS 0}
+if {[info exists east_band_middle_width]} {
+  set growth [expr {round($east_band_middle_width * $dbu) - 288}]
+  set middle_growth [list VDD [expr {-$growth}] VSS $growth]
+}
 
 proc grid_m6_shapes {net} {
   set shapes {}
@@ -182,12 +205,14 @@ foreach net_name {VDD VSS} {
   set copy_count 0
   foreach shift [dict get $copy_shifts $net_name] {
     set keep_off $obstacles
+    set growth 0
     if {$shift == [lindex [dict get $copy_shifts $net_name] end]} {
       set keep_off [concat $keep_off $macro_boxes]
+      set growth [dict get $middle_growth $net_name]
     }
     foreach box $pair_straps {
-      set bottom [expr {[$box yMin] + $shift}]
-      set top [expr {[$box yMax] + $shift}]
+      set bottom [expr {[$box yMin] + $shift + min($growth, 0)}]
+      set top [expr {[$box yMax] + $shift + max($growth, 0)}]
       if {$bottom < [$core yMin] || $top > [$core yMax]} continue
       set pieces [clear_pieces [expr {max([$box xMin], $band_left)}] $bottom [$box xMax] $top $keep_off]
       foreach piece $pieces {

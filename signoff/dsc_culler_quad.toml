@@ -14,41 +14,27 @@ gds = "build/dsc_culler_quad/flow/final.gds"
 
 [power]
 # the parent's supply bumps at a 50 um pitch, each rail at the lattice phase worst for it:
-# VDD from tclsh scripts/bump_points.tcl build/dsc_culler_quad/flow/10_final.def 29.5 21.5
-# VSS from tclsh scripts/bump_points.tcl build/dsc_culler_quad/flow/10_final.def 4.5 47.75
+# VDD from tclsh scripts/bump_points.tcl build/dsc_culler_quad/flow/10_final.def 37 27
+# VSS from tclsh scripts/bump_points.tcl build/dsc_culler_quad/flow/10_final.def 12 0.5
 sources.VDD = [
-  ["M9", 43.680, 22.080],
-  ["M9", 92.280, 22.080],
-  ["M9", 140.880, 22.080],
-  ["M9", 189.480, 22.080],
-  ["M9", 243.480, 22.080],
-  ["M9", 43.680, 70.680],
-  ["M9", 92.280, 70.680],
-  ["M9", 140.880, 70.680],
-  ["M9", 189.480, 70.680],
-  ["M9", 243.480, 70.680],
-  ["M9", 43.680, 119.280],
-  ["M9", 92.280, 119.280],
-  ["M9", 140.880, 119.280],
-  ["M9", 189.480, 119.280],
-  ["M9", 243.480, 119.280],
+  ["M9", 49.080, 27.480],
+  ["M9", 97.680, 27.480],
+  ["M9", 146.280, 27.480],
+  ["M9", 200.280, 27.480],
+  ["M9", 49.080, 76.080],
+  ["M9", 97.680, 76.080],
+  ["M9", 146.280, 76.080],
+  ["M9", 200.280, 76.080],
 ]
 sources.VSS = [
-  ["M9", 40.980, 24.780],
-  ["M9", 89.580, 24.780],
-  ["M9", 143.580, 24.780],
-  ["M9", 192.180, 24.780],
-  ["M9", 240.780, 24.780],
-  ["M9", 40.980, 73.380],
-  ["M9", 89.580, 73.380],
-  ["M9", 143.580, 73.380],
-  ["M9", 192.180, 73.380],
-  ["M9", 240.780, 73.380],
-  ["M9", 40.980, 121.980],
-  ["M9", 89.580, 121.980],
-  ["M9", 143.580, 121.980],
-  ["M9", 192.180, 121.980],
-  ["M9", 240.780, 121.980],
+  ["M9", 46.380, 24.780],
+  ["M9", 100.380, 24.780],
+  ["M9", 148.980, 24.780],
+  ["M9", 197.580, 24.780],
+  ["M9", 46.380, 73.380],
+  ["M9", 100.380, 73.380],
+  ["M9", 148.980, 73.380],
+  ["M9", 197.580, 73.380],
 ]
 
 # the issue schedule at one parent per cycle, which only four lanes reach
