@@ -241,6 +241,9 @@ runs/placement.png: $(FLOW_DIR)/placement.png
 runs/layout.png: $(FLOW_DIR)/layout.png
 	convert $< -resize 900x -colors 64 $@
 
+runs/layout_$(BLOCK).png: $(FLOW_DIR)/layout.png
+	convert $< -resize 900x -colors 64 $@
+
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 place: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/reports/summary.txt $(FLOW_DIR)/placement.png
@@ -397,7 +400,8 @@ hold-buffers: $(FLOW_DIR)/10_final.def scripts/hold_buffers.tcl $(FLOW_SETTINGS)
 
 # Sign-off of the level: the command itself, then the project's own checks on the final layout.
 .PHONY: signoff
-SIGNOFF_STEPS := signoff-run clock-report stall-paths scan-shift-final reset-x check-floorplan-final view-check
+SIGNOFF_STEPS := signoff-run equivalence-final clock-report stall-paths scan-shift-final reset-x \
+  check-floorplan-final view-check
 
 SIGNOFF_DIR := build/signoff_steps
 
@@ -427,7 +431,32 @@ $(addprefix signoff-,$(BLOCKS)): signoff-%:
 	done; \
 	exit $$failed
 
-.PHONY: signoff-run scan-shift-final check-floorplan-final
+.PHONY: signoff-run equivalence-final scan-shift-final check-floorplan-final drc-draws
+equivalence-final: $(FLOW_DIR)/10_final.v
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/10_final.v \
+	  EQUIVALENCE_DIR=$(BUILD_DIR)/equivalence_final
+
+# The DRC deck checks a draw of the die's windows in each run. Further draws, and the
+# windows that all of them covered together.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14
+DRC_DRAWS_DIR ?= $(BUILD_DIR)/drc_draws
+
+drc-draws: $(FLOW_DIR)/10_final.def $(FLOW_DIR)/final.gds scripts/drc_windows.py
+	mkdir -p $(DRC_DRAWS_DIR)
+	@failed=0; reports=""; \
+	for seed in 0 $(DRC_SEEDS); do \
+	  out=$(DRC_DRAWS_DIR)/seed$$seed; \
+	  if signoff run signoff/$(BLOCK).toml --only drc --seed $$seed --out $$out -j $(THREADS) \
+	      > $(DRC_DRAWS_DIR)/seed$$seed.log 2>&1; then \
+	    grep -E '^(PASS|FAIL|ERROR) +drc' $(DRC_DRAWS_DIR)/seed$$seed.log | sed "s/^/seed $$seed: /"; \
+	  else \
+	    tail -5 $(DRC_DRAWS_DIR)/seed$$seed.log; failed=1; \
+	  fi; \
+	  reports="$$reports $$out/report.json"; \
+	done; \
+	python3 scripts/drc_windows.py --list $$reports || failed=1; \
+	exit $$failed
+
 signoff-run: $(NETLIST) $(FLOW_DIR)/10_final.def $(FLOW_DIR)/final.gds $(VIEW_FILES)
 	signoff run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_ARGS)
 
