@@ -29,3 +29,33 @@ dsc_culler,setup_slack_ns,0.033497
 dsc_culler,synth_cells,57200
 dsc_culler,timed_endpoints,55790
 dsc_culler,wire_length_um,389428
+dsc_culler_quad,bench_child_tests_per_lane_cycle,0.966
+dsc_culler_quad,bench_child_tests_per_lane_cycle_low_survival,0.827
+dsc_culler_quad,bench_cycles,3399
+dsc_culler_quad,bench_lanes,4
+dsc_culler_quad,bench_latency_beat_cycles_max,157
+dsc_culler_quad,bench_latency_end_cycles_l1,50
+dsc_culler_quad,bench_latency_end_cycles_l2,67
+dsc_culler_quad,bench_latency_end_cycles_l3,93
+dsc_culler_quad,bench_latency_end_cycles_l4,157
+dsc_culler_quad,bench_latency_stream_end_cycles_max,196
+dsc_culler_quad,bench_low_survival_window_end_ns,2199.7
+dsc_culler_quad,bench_low_survival_window_start_ns,1659.7
+dsc_culler_quad,bench_parents_per_job,47.8
+dsc_culler_quad,bench_survivors_per_parent,2.066
+dsc_culler_quad,bench_survivors_per_parent_low_survival,1.516
+dsc_culler_quad,bench_workload_window_end_ns,2059.7
+dsc_culler_quad,bench_workload_window_start_ns,609.7
+dsc_culler_quad,cell_area_um2,12482.1
+dsc_culler_quad,core_area_um2,30403.5
+dsc_culler_quad,die_area_um2,31207
+dsc_culler_quad,excepted_endpoints,979
+dsc_culler_quad,exceptions,15
+dsc_culler_quad,hold_slack_ns,0.005048
+dsc_culler_quad,max_delays_ns,10.909
+dsc_culler_quad,period_ns,0.909
+dsc_culler_quad,power_mw,53.0172
+dsc_culler_quad,setup_slack_ns,0.033096
+dsc_culler_quad,synth_cells,71552
+dsc_culler_quad,timed_endpoints,64886
+dsc_culler_quad,wire_length_um,474932
