@@ -205,3 +205,69 @@ found later by reading the architecture, with the same treatment.
      - The clocks are asynchronous in func only, and synchronous in shift
        with aligned rising edges.
      - Shift-mode timing
+
+Four-lane derivative
+--------------------
+
+The plan of the four-lane derivative ``dsc_culler_quad`` was reviewed in the
+same way, for what breaks between two lanes and four. The throughput argument
+at one parent per cycle and the 13-cycle bound were found to hold. D1 to D5 are
+the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The released grid's worst-phase drop is 2.95% on VSS. The derivative
+       has 1.26 times the cells and twice the lanes on a die 16 µm wider
+       with no more bump columns, so the drop could pass 3%.
+     - serious
+     - The grid was judged on the first four-lane placement at the worst
+       lattice phase with the four-lane workload. It read 2.82% on VDD and
+       3.00% on VSS, so the east band's M6 was extended over the lane column,
+       with wider middle straps and M5 pairs of its own over the east 81 µm.
+       The worst phase then reads 2.63% and 2.75%.
+     - ``runs/18_four_lane_power_grid.rst``, sign-off's ir check at the worst
+       phase
+   * - D2
+     - Both configurations carry the cell name ``dsc_culler`` in their LEF,
+       Liberty, GDS and netlist, and a flow that reads both keeps one.
+     - minor
+     - Kept, because the shared testbench instantiates ``dsc_culler``. The two
+       are alternatives for a chip, which uses one of them for all its
+       cullers. Hand-off files carry the configuration in their names.
+     - ``doc/integration.rst``, hand-off file names
+   * - D3
+     - Lanes cannot sit beside the bank they read, since jobs alternate
+       banks, and the west lanes' survivor bits cross the column to the
+       sequencer.
+     - serious
+     - The claim was withdrawn. At placement the bank outputs reach the
+       parent's first stage with 520 ps to spare and the survivors reach the
+       sequencer with 141 ps, so the word is selected in the fill unit in
+       cycle 1 and no spare cycle is spent. The path that missed was the
+       context select, fixed by one-hot copies of the context index.
+     - ``runs/17_four_lane_placement.rst``, the latency assertion at four
+       lanes
+   * - D4
+     - Four-lane fixes edit files that both configurations elaborate, so the
+       released block could be rebuilt from different logic unseen.
+     - serious
+     - Four-lane changes are confined to what ``LANES`` = 4 selects.
+       ``make release-equivalence`` proves the two-lane elaboration of the
+       current RTL equal to release 1.0's on every landing.
+     - CI, and the released block's sign-off with its record
+   * - D5
+     - CI checked only the derivative's lock, design and bench, so an illegal
+       macro or an unconnected supply on the new outline would pass.
+     - serious
+     - CI runs the derivative's flow through placement, the placed design
+       and floorplan checks, the equivalence proof and its early sign-off,
+       beside the released block's.
+     - CI, seen to fail on a broken derivative floorplan setting

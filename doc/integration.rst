@@ -307,3 +307,76 @@ macros' own delays at every corner), and the power and static IR drop, which
 take the macros' power from the specification's figures (3 mW for each pyramid
 and ray buffer macro, 1.5 mW for each queue register file) rather than from a
 model.
+
+Four-lane configuration
+-----------------------
+
+``dsc_culler_quad`` is the same block built with four lanes, for twice the
+throughput: one parent, four child tests, per cycle. It has the same ports,
+pin edges, clocks, modes, port budgets and resets as the two-lane block, and
+everything above holds for it except where this section says otherwise. A
+chip uses one configuration for all its cullers.
+
+Both configurations define the same cell, ``dsc_culler``, in their LEF,
+Liberty, GDS and netlist, and their Liberty libraries carry the same names.
+Only the file names carry the configuration, so a flow must read the views
+of one configuration alone. ``make BLOCK=dsc_culler_quad handoff`` collects
+them into ``build/dsc_culler_quad/handoff/``: ``dsc_culler_quad.gds``,
+``.lef``, ``_ss.lib``, ``_ff.lib``, ``_shift_ss.lib``, ``_shift_ff.lib``,
+``.v``, ``.spef``, ``.func.sdc``, ``.shift.sdc`` and ``.odb``. The LEF and the
+four Liberty views are kept in ``views/`` and checked against rebuilt copies
+at sign-off.
+
+The die is 248.562 x 125.550 µm. Its pins keep their edges and layers, at
+these positions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 14 34
+
+   * - Edge
+     - Pins
+     - Layers
+     - Position (µm along the edge)
+   * - West
+     - ``desc_*`` from the south, then ``ray_*``
+     - M4, M6
+     - 1.2 to 124.3 from the south
+   * - North
+     - ``fill_*``
+     - M5
+     - 73.2 to 202.5 from the west
+   * - East
+     - ``cand_*``
+     - M4, M6
+     - 36.2 to 89.4 from the south
+   * - South
+     - APB, ``scan_en``, ``scan_mode``, ``clk_apb``, ``rst_apb_n``,
+       ``clk_core`` (124.3) and ``rst_core_n``
+     - M5
+     - 50.2 to 198.1 from the west
+   * - South
+     - ``scan_in``, ``scan_out``
+     - M7
+     - 18.2 to 230.4 from the west
+
+The supply mesh is the two-lane block's. Below it, the extra M6 straps span
+the east 178.5 µm of the core, and the east 81 µm have extra M5 straps
+(``doc/specification.rst``, Power grid). Four bump columns cover the wider
+die, so the east bumps feed the whole east side. The worst phase of the
+assumed 50 µm lattice is an offset of 37, 27 µm for VDD and 12, 0.5 µm for
+VSS, where the drop is 2.63% and 2.75% at 53.4 mW
+(``runs/18_four_lane_power_grid.rst``). The parent must run the block's IR
+analysis again with its bump map, as for the two-lane block.
+
+``clk_core`` reaches the registers 234 to 262 ps after the pin at SS (mean
+247 ps) and 135 to 160 ps at FF (mean 147 ps), with 27.7 and 24.8 ps of
+skew, macros included. The parent balances its tree with these delays, which
+the timing views carry. Under the parent constraints of ``make view-check``
+every view reads between 0.2 and 4.3 ps pessimistic against the flat block.
+Hold is met with a minimum external delay of 0 at every port, and the least
+hold slack beyond the 8 ps uncertainty is 5.0 ps at FF and 22.8 ps at SS.
+
+The scan chains are eight, as in the two-lane block, with seven of 2,243 or
+2,244 flops on ``clk_core`` and one of 65 on ``clk_apb``. Their order and
+polarities are those of the derivative's final netlist.
