@@ -221,10 +221,58 @@ wiring. A dash is a figure that the stage reached does not give.
      - 0
      - 10,246
 
-``signoff.csv`` holds the main figures of 15_closing_signoff, written by the
-sign-off command with ``make signoff SIGNOFF_ARGS=--record``.
+   * - `17_four_lane_placement <17_four_lane_placement.rst>`_
+     - 0264a8a
+     - 4
+     - detailed placement
+     - 74,092
+     - -69.9
+     - -2,509.2
+     - +6.0
+     - -
+     - -
+     - 11,736.1
+   * - `17_four_lane_placement <17_four_lane_placement.rst>`_
+     - 0264a8a
+     - 4
+     - GDS, sign-off run
+     - 80,642
+     - +33.4
+     - 0
+     - +6.8 (FF)
+     - -
+     - 0
+     - 12,470.6
+   * - `18_four_lane_power_grid <18_four_lane_power_grid.rst>`_
+     - 642616c
+     - 4
+     - routed, power and IR at the worst phase
+     - -
+     - +28.0
+     - 0
+     - +9.1 (FF)
+     - 8 edges
+     - -
+     - -
+   * - `19_four_lane_signoff <19_four_lane_signoff.rst>`_
+     - 6b1b379
+     - 4
+     - GDS, sign-off with record: SIGNOFF PASS
+     - 80,902
+     - +33.1
+     - 0
+     - +5.0 (FF)
+     - -
+     - 0
+     - 12,482.1
+
+``signoff.csv`` holds the main figures of 15_closing_signoff for
+``dsc_culler`` and of 19_four_lane_signoff for ``dsc_culler_quad``, written by
+the sign-off command with ``--record``.
 
 ``placement.png`` is the placed design of 02_placement (cells grey, macros
 hatched), from ``make runs/placement.png``. ``layout.png`` is the routed
 layout of 15_closing_signoff without the M8 and M9 mesh, from
-``make runs/layout.png``.
+``make runs/layout.png``, and ``layout_dsc_culler_quad.png`` that of
+19_four_lane_signoff, from
+``make BLOCK=dsc_culler_quad runs/layout_dsc_culler_quad.png``.
