@@ -117,9 +117,14 @@ reason = "the snapshot is held from before the acknowledge rises until the reque
 committed = "views/dsc_culler.lef"
 built = "build/views/dsc_culler.lef"
 
+# views/ also holds the four-lane block's views, named dsc_culler_quad_*
 [[rebuilt]]
-committed = "views/dsc_culler_*.lib"
-built = "build/views/dsc_culler_*.lib"
+committed = "views/dsc_culler_[fs][fs].lib"
+built = "build/views/dsc_culler_[fs][fs].lib"
+
+[[rebuilt]]
+committed = "views/dsc_culler_shift_*.lib"
+built = "build/views/dsc_culler_shift_*.lib"
 
 # the project's own timing scripts, each failed once on the final layout
 [[fault]]
