@@ -116,8 +116,11 @@ a quarter of the column's height over its east 60%. The placer closes a
 region to every other cell, so the rest of the logic was pushed around the
 bands and WNS fell to -126.3 ps. Bands over the whole column width left too
 few rows outside them for the other cells, and global placement stopped
-(GPL-0301, 160% utilization). Neither was kept, and the bar of about 5% of
-the period (-45 ps) was not reached at placement. The full passes below meet
+(GPL-0301, 160% utilization). A placement density of 0.70 or 0.55 in place
+of 0.62, to pull each lane's cells closer or to give the placer room, gave
+-85.6 ps (TNS -1,822.1) and -90.8 ps (TNS -3,912.7) on the frozen outline and
+grid. None was kept, and the bar of about 5% of the period (-45 ps) was not
+reached at placement. The full passes below meet
 timing after the tree and repair with 33 ps to spare.
 
 Pyramid read and survivor paths
