@@ -86,3 +86,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_child_tests_per_lane_cycle"
 min = 0.95
+
+# outline frozen with the four-lane RTL: die 248.562 x 125.550 um, 2:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31207

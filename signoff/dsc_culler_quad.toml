@@ -2,11 +2,6 @@ include = "signoff/dsc_culler_quad.limits.toml"
 design = "designs/dsc_culler_quad.json"
 patience = 3
 
-# outline frozen with the RTL: die 248.562 x 125.550 um
-[[goal]]
-figure = "die_area_um2"
-max = 31207
-
 [files]
 synth = "build/synth/lanes4/dsc_culler.v"
 def = "build/dsc_culler_quad/flow/10_final.def"
