@@ -86,7 +86,8 @@
    "+test=core_reset",
    "+test=apb_reset",
    "+test=both_resets",
-   "+test=latency"
+   "+test=latency",
+   "+test=schedule"
   ]
  },
  "spec": "doc/specification.rst",

@@ -32,12 +32,6 @@ sources.VSS = [
   ["M9", 197.580, 73.380],
 ]
 
-# the issue schedule at one parent per cycle, which only four lanes reach
-[[extra_bench]]
-top = "dsc_culler_quad_tb"
-files = ["model/dsc_model_pkg.sv", "tb/dsc_culler_tb_pkg.sv", "tb/dsc_culler_quad_tb.sv"]
-plusargs = ["+test=schedule"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

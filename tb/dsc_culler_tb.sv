@@ -156,6 +156,7 @@ module dsc_culler_tb;
   int fill_gap = 0;
   int desc_beat_index = 0;
   int fill_words_in_pyramid = 0;
+  int pyramids_loaded = 0;
 
   // candidate sink
   localparam int SINK_ALWAYS = 0;
@@ -174,6 +175,7 @@ module dsc_culler_tb;
     fill_valid = 1'b0;
     desc_beat_index = 0;
     fill_words_in_pyramid = 0;
+    pyramids_loaded = 0;
   endfunction
 
   // ray source
@@ -242,6 +244,8 @@ module dsc_culler_tb;
       if (accepted) begin
         word = board.fill_queue.pop_front();
         fill_words_in_pyramid = word[128] ? 0 : fill_words_in_pyramid + 1;
+        if (word[128])
+          pyramids_loaded++;
       end
       #(drive_ns);
       if (accepted)
@@ -296,6 +300,7 @@ module dsc_culler_tb;
   end
 
   // stream handshakes and candidate scoreboard
+  bit schedule_check = 1'b0;
   int cycles_since_core_release = 0;
   bit cand_waiting = 1'b0;
   logic [64:0] cand_waiting_beat = '0;
@@ -317,8 +322,11 @@ module dsc_culler_tb;
                              cand_waiting_beat[63:0], cand_waiting_beat[64], cand_valid, cand_data, cand_end));
       cand_waiting = cand_valid === 1'b1 && cand_ready === 1'b0;
       cand_waiting_beat = {cand_end, cand_data};
-      if (cand_valid === 1'b1 && cand_ready === 1'b1)
+      if (cand_valid === 1'b1 && cand_ready === 1'b1) begin
+        if (schedule_check)
+          check_schedule(cand_data, cand_end, core_cycle);
         board.check_beat(cand_data, cand_end);
+      end
     end
   end
 
@@ -901,6 +909,27 @@ module dsc_culler_tb;
     check_idle("contexts and slots");
   endtask
 
+  // A ray from the origin along +kz with the local x, y and z of the vertices on kx, ky and kz. The
+  // shear constants are then [0, 0] and Sz is [1, 1], so every setup value stays exact.
+  function automatic scene axis_scene(int dominant, real local_vertex [3][3], real tmax);
+    scene view;
+    int axis [3];
+    view = new();
+    axis = '{(dominant + 1) % 3, (dominant + 2) % 3, dominant};
+    for (int k = 0; k < 3; k++) begin
+      view.origin[axis[k]] = 0.0;
+      view.direction[axis[k]] = (k == 2) ? 1.0 : 0.0;
+      for (int i = 0; i < 3; i++) begin
+        view.vertex[i][axis[k]] = local_vertex[i][k];
+        view.offset[i][axis[k]] = (k == 2) ? 1.0 : 0.0;
+      end
+    end
+    view.scale = 1.0;
+    view.bias = 0.0;
+    view.tmax = tmax;
+    return view;
+  endfunction
+
   localparam int LOW_PYRAMIDS = 4;
   localparam int LOW_REUSE = 16;
   localparam real LOW_SPREAD = 0.5;
@@ -969,6 +998,24 @@ module dsc_culler_tb;
     for (int n = 0; n < 48; n++)
       void'(board.add_job(scene::build_exact(n % 6), random_range(2, 4), n == 0));
     check_idle("cull, exact hits");
+
+    // Depth bound exactly at a negative t-max, in every vertex order. The two least depths are one
+    // ulp apart (-1 and -1 - 2^-10) and every z' lies above them, so T.lower equals t-max and the
+    // job is tested. A hull that keeps the larger of the pair rejects it.
+    for (int n = 0; n < 6; n++) begin
+      int orders [6][3] = '{'{0, 1, 2}, '{1, 0, 2}, '{0, 2, 1}, '{2, 0, 1}, '{1, 2, 0}, '{2, 1, 0}};
+      real depths [3] = '{-1.0, -1.0 - 2.0 ** -10, 2.0};
+      real local_vertex [3][3];
+      job_entry job;
+      for (int i = 0; i < 3; i++)
+        local_vertex[i] = '{i == 1 ? 3.0 : -1.0, i == 2 ? 3.0 : -1.0, depths[orders[n][i]]};
+      job = board.add_job(axis_scene(n % 3, local_vertex, -1.0 - 2.0 ** -10), 3, 1'b0);
+      if (job.result.status != MODEL_JOB_NORMAL || job.result.t.lower != job.result.tmax_upper
+          || job.open_beats.size() == 0)
+        board.fail($sformatf("testbench: depth case %0d has status %0d, T.lower %h, t-max %h, %0d beats", n,
+                             job.result.status, job.result.t.lower, job.result.tmax_upper, job.open_beats.size()));
+    end
+    check_idle("cull, depth bound at t-max");
   endtask
 
   task automatic test_special();
@@ -1020,6 +1067,20 @@ module dsc_culler_tb;
       endcase
       void'(board.add_job_raw(ray, record, board.make_info(random_range(1, 2), 1'b0)));
     end
+
+    // S.y.upper of the root's children at u = 0 is RU(-2^-135), which underflows to zero
+    for (int n = 0; n < 3; n++) begin
+      real local_vertex [3][3];
+      job_entry job;
+      local_vertex[0] = '{-1.0, -(1.0 + 2.0 ** -10) * 2.0 ** -125, 4.0};
+      local_vertex[1] = '{3.0, (1.0 - 2.0 ** -10) * 2.0 ** -125, 4.0};
+      local_vertex[2] = '{-1.0, 1.0, 4.0};
+      job = board.add_job(axis_scene(n, local_vertex, 1000.0), 2, 1'b0);
+      if (job.result.status != MODEL_JOB_NORMAL || job.result.e1y != {19'h00c00, 19'h00c00})
+        board.fail($sformatf("testbench: underflow case %0d has status %0d, E1.y %h", n, job.result.status,
+                             job.result.e1y));
+    end
+
     special_jobs = board.expected_special;
     wait_idle(60000, "special");
     $display("special: %0d jobs, %0d of them special", board.expected_jobs, special_jobs);
@@ -1489,6 +1550,214 @@ module dsc_culler_tb;
     check_idle("latency");
   endtask
 
+  // issue schedule of one job running alone
+  class job_plan;
+    int ray_id;
+    int levels;
+    int parents;
+    int end_time;
+    int beat_time [int];
+    longint descriptor_cycle;
+    bit offset_known;
+    longint offset;
+    bit late;
+  endclass
+
+  job_plan plans [int];
+  int loop_cycles = 15;
+  int issue_cycles = 2;
+
+  // Parents leave in breadth-first order, the order in which their entries were written, and the
+  // children of one entry in index order. Each issue takes the first free issue slot at or after
+  // the cycle its entry is ready, so the queue never idles while it holds a parent.
+  function automatic job_plan plan_job(job_entry job, pyramid_entry pyramid);
+    job_plan plan;
+    int pending [85];
+    int ready_cycle [85];
+    int head;
+    int tail;
+    int previous;
+    int first_leaf;
+    int parent;
+    int issue;
+    int level;
+    int cell_i;
+    int cell_j;
+    logic inverted;
+    logic [3:0] mask;
+
+    plan = new();
+    plan.ray_id = int'(job.result.ray_id);
+    plan.levels = job.levels;
+    plan.offset_known = 1'b0;
+    plan.late = 1'b0;
+    first_leaf = parents_of(job.levels - 1);
+    pending[0] = 0;
+    ready_cycle[0] = 0;
+    head = 0;
+    tail = 1;
+    previous = -issue_cycles;
+    while (head < tail) begin
+      parent = pending[head];
+      issue = (ready_cycle[head] > previous + issue_cycles) ? ready_cycle[head] : previous + issue_cycles;
+      previous = issue;
+      model_node(parent, level, cell_i, cell_j, inverted);
+      if (job.result.mode == MODEL_MODE_ACCEPT_ALL)
+        mask = 4'hf;
+      else if (job.result.mode == MODEL_MODE_REJECT_ALL)
+        mask = 4'h0;
+      else
+        mask = parent_mask(job.result, pyramid.words[parent], level, cell_i, cell_j, inverted);
+      if (level < job.levels - 1) begin
+        for (int c = 0; c < 4; c++) begin
+          if (mask[c]) begin
+            pending[tail] = 4 * parent + 1 + c;
+            ready_cycle[tail] = issue + loop_cycles;
+            tail++;
+          end
+        end
+      end else begin
+        if (mask != job.result.leaf_mask[parent - first_leaf])
+          board.fail($sformatf("testbench: plan of ray %0d disagrees with the model at parent %0d", plan.ray_id,
+                               parent));
+        if (mask != 4'd0)
+          plan.beat_time[parent - first_leaf] = issue;
+      end
+      head++;
+    end
+    plan.parents = tail;
+    plan.end_time = previous;
+    if (tail != int'(job.result.parents_tested))
+      board.fail($sformatf("testbench: plan of ray %0d has %0d parents, the model %0d", plan.ray_id, tail,
+                           job.result.parents_tested));
+    return plan;
+  endfunction
+
+  // Every beat of a job must leave a fixed number of cycles after its parent's planned issue, the
+  // number that the job's first beat shows. Counted from the last descriptor beat it must also be the
+  // same for every job, because the ray is set up long before and the block is otherwise idle.
+  int timed_beats = 0;
+  int timed_jobs = 0;
+  int lead_first = -1;
+  int lead_min = 1 << 30;
+  int lead_max = -1;
+
+  function automatic void check_schedule(logic [63:0] beat, logic last, longint cycle);
+    job_plan plan;
+    int ray_id;
+    int index;
+    int due;
+    ray_id = int'(beat[23:0]);
+    if (!plans.exists(ray_id))
+      return;
+    plan = plans[ray_id];
+    index = int'(beat[53:48]);
+    if (last)
+      due = plan.end_time;
+    else if (plan.beat_time.exists(index))
+      due = plan.beat_time[index];
+    else
+      return;
+    if (last && beat[57:54] != 4'd0 && plan.beat_time.exists(index) && plan.beat_time[index] != due)
+      board.fail($sformatf("ray %0d: end beat carries leaf-level parent %0d, which is not the last parent issued",
+                           ray_id, index));
+    timed_beats++;
+    if (!plan.offset_known) begin
+      plan.offset = cycle - longint'(due);
+      plan.offset_known = 1'b1;
+    end else if (cycle - longint'(due) != plan.offset && !plan.late) begin
+      plan.late = 1'b1;
+      board.fail($sformatf("ray %0d (%0d levels, %0d parents): beat %h end %b in cycle %0d, planned for %0d at one parent per %0d cycles and a %0d-cycle loop",
+                           ray_id, plan.levels, plan.parents, beat, last, cycle, plan.offset + longint'(due),
+                           issue_cycles, loop_cycles));
+    end
+    if (last) begin
+      int lead;
+      lead = int'(plan.offset - plan.descriptor_cycle);
+      timed_jobs++;
+      if (lead_first < 0)
+        lead_first = lead;
+      else if (lead != lead_first)
+        board.fail($sformatf("ray %0d (%0d levels, %0d parents): beats %0d cycles behind the plan from the last descriptor beat, %0d for the first job",
+                             ray_id, plan.levels, plan.parents, lead, lead_first));
+      if (lead < lead_min)
+        lead_min = lead;
+      if (lead > lead_max)
+        lead_max = lead;
+      plans.delete(ray_id);
+    end
+  endfunction
+
+  // The ray goes first and its descriptor 40 cycles later, so the job is admitted as the
+  // descriptor completes and nothing else shares the loop.
+  task automatic run_alone(scene view, int levels, bit new_pyramid);
+    job_entry job;
+    job_plan plan;
+    int waited;
+    if (new_pyramid) begin
+      waited = 0;
+      while (pyramids_loaded < board.flagged_count + 1) begin
+        @(posedge clk_core);
+        if (++waited > 5000) begin
+          board.fail("schedule: pyramid not loaded after 5000 cycles");
+          finish_run();
+        end
+      end
+    end
+    desc_hold = 1'b1;
+    job = board.add_job(view, levels, new_pyramid);
+    plan = plan_job(job, board.pyramids[board.bound_pyramid]);
+    plans[plan.ray_id] = plan;
+    wait_until_ray_accepted("schedule");
+    wait_cycles(40);
+    desc_hold = 1'b0;
+    waited = 0;
+    while (job.descriptor_cycle < 0) begin
+      @(posedge clk_core);
+      if (++waited > 100) begin
+        board.fail($sformatf("schedule: descriptor of ray %0d not accepted", plan.ray_id));
+        finish_run();
+      end
+    end
+    plan.descriptor_cycle = job.descriptor_cycle;
+    wait_idle(5000, $sformatf("schedule, ray %0d", plan.ray_id));
+    wait_cycles(4);
+  endtask
+
+  // Pyramids of several spreads and a random one, so parents keep from one to four children and
+  // the work queue sees every mix of long and short entries.
+  task automatic test_schedule();
+    real spreads [4] = '{2.0, 1.0, 0.6, 3.0};
+    loop_cycles = (lanes == 4) ? 14 : 15;
+    issue_cycles = 4 / lanes;
+    set_streams(0);
+    sink_mode = SINK_ALWAYS;
+    schedule_check = 1'b1;
+    for (int p = 0; p < 6; p++) begin
+      if (p == 5)
+        board.add_pyramid(build_pyramid(PYRAMID_RANDOM, MAX_WORDS, 0.0, 0));
+      else
+        board.add_pyramid(build_pyramid(PYRAMID_ROUGH, MAX_WORDS, spreads[p % 4], 0));
+      for (int n = 0; n < 8; n++)
+        run_alone(build_scene(SCENE_HIT, random_real(0.2, 0.5), random_real(2.0, 4.0)), n < 6 ? 4 : 3, n == 0);
+    end
+
+    // accept-all entries of four children, and a rejected root
+    set_control(1'b1);
+    run_alone(build_scene(SCENE_HIT, 0.4, 3.0), 3, 1'b0);
+    run_alone(build_scene(SCENE_HIT, 0.4, 3.0), 4, 1'b0);
+    set_control(1'b0);
+    run_alone(build_scene(SCENE_BEHIND, 0.3, 1.0), 4, 1'b0);
+    schedule_check = 1'b0;
+
+    $display("schedule: %0d beats timed in %0d jobs, %0d to %0d cycles behind the plan from the last descriptor beat",
+             timed_beats, timed_jobs, lead_min, lead_max);
+    $display("FIGURE schedule_lead_cycles %0d", lead_first);
+    if (timed_jobs != board.expected_jobs)
+      board.fail($sformatf("schedule: %0d of %0d jobs timed", timed_jobs, board.expected_jobs));
+    check_idle("schedule");
+  endtask
+
   // watchdog
   initial begin
     #1;
@@ -1525,6 +1794,7 @@ module dsc_culler_tb;
       "apb_reset": test_apb_reset();
       "both_resets": test_both_resets();
       "latency": test_latency();
+      "schedule": test_schedule();
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
