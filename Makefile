@@ -29,10 +29,35 @@ SYNTH_DIR ?= build/synth/lanes$(LANES)
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 FLOW_DIR ?= $(BUILD_DIR)/flow
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-FLOW_SETTINGS := flow/settings.tcl $(BLOCK_SETTINGS)
+# tools.mk holds the layout tool's thread count and the tree and repair options
+FLOW_SETTINGS := flow/settings.tcl $(BLOCK_SETTINGS) tools/tools.mk
 EQUIVALENCE_DIR ?= $(BUILD_DIR)/equivalence
 SCAN_DIR ?= $(BUILD_DIR)/scan
 RESET_DIR ?= $(BUILD_DIR)/reset
+
+# A file rule depends on the checksums of its inputs, not on the inputs themselves.
+# A checksum file is rewritten only when its input's content changes, so a touched
+# file, or a stage that writes the same database again, leaves the stages after it
+# alone. Both blocks share the checksums of the sources.
+SUMS_DIR ?= build/sums
+sums = $(patsubst %,$(SUMS_DIR)/%.md5,$(1))
+input = $(patsubst $(SUMS_DIR)/%.md5,%,$<)
+
+# Sources are checksummed under make -n as well, so that a touched file shows no stage.
+# Built files are not, because a dry run cannot know what a stage would write, so
+# make -n can list stages after one that a real run finds unchanged.
+$(SUMS_DIR)/%.md5: %
+	+@mkdir -p $(@D)
+	+md5sum $< | cmp -s - $@ 2> /dev/null || md5sum $< > $@
+
+$(SUMS_DIR)/build/%.md5: build/%
+	@mkdir -p $(@D)
+	md5sum $< | cmp -s - $@ 2> /dev/null || md5sum $< > $@
+
+# The extractor stamps each SPEF with the time of day, so that line is left out.
+$(SUMS_DIR)/build/%.spef.md5: build/%.spef
+	@mkdir -p $(@D)
+	grep -v '^\*DATE' $< | md5sum | cmp -s - $@ 2> /dev/null || grep -v '^\*DATE' $< | md5sum > $@
 
 include tools/equivalence.mk
 include tools/scan.mk
@@ -44,7 +69,7 @@ include scripts/release_equivalence.mk
 
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+$(SYNTH_DIR)/$(TOP).v: $(call sums,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
 	mkdir -p $(@D)
 	LANES=$(LANES) SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SDC=constraints/func.sdc \
 	  THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
@@ -66,46 +91,47 @@ define stage
 	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/1_floorplan.odb: $(call sums,$(NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS))
 	$(call stage,floorplan,)
 
-$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
-	$(call stage,pdn,$<)
+$(FLOW_DIR)/2_pdn.odb: $(call sums,$(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS))
+	$(call stage,pdn,$(input))
 
-$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
-	$(call stage,scan_swap,$<)
+$(FLOW_DIR)/3_scan_swap.odb: $(call sums,$(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl $(FLOW_SETTINGS))
+	$(call stage,scan_swap,$(input))
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan_swap.odb flow/place.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
-	$(call stage,place,$<)
+$(FLOW_DIR)/4_place.odb: $(call sums,$(FLOW_DIR)/3_scan_swap.odb flow/place.tcl $(FLOW_SETTINGS) $(CONSTRAINTS))
+	$(call stage,place,$(input))
 
-$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS)
-	$(call stage,scan_stitch,$<)
+$(FLOW_DIR)/5_scan_stitch.odb: $(call sums,$(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS))
+	$(call stage,scan_stitch,$(input))
 
-$(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_SETTINGS)
-	$(call stage,detail_place,$<)
+$(FLOW_DIR)/6_detail_place.odb: $(call sums,$(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_SETTINGS))
+	$(call stage,detail_place,$(input))
 
 $(FLOW_DIR)/6_detail_place.def: $(FLOW_DIR)/6_detail_place.odb ;
 $(FLOW_DIR)/6_detail_place.v: $(FLOW_DIR)/6_detail_place.odb ;
 
-$(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/6_detail_place.odb flow/report.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
-	$(call stage,report,$<)
+$(FLOW_DIR)/reports/summary.txt: $(call sums,$(FLOW_DIR)/6_detail_place.odb flow/report.tcl $(FLOW_SETTINGS) $(CONSTRAINTS))
+	$(call stage,report,$(input))
 
-$(FLOW_DIR)/placement.png: $(FLOW_DIR)/6_detail_place.def flow/image.tcl
-	DEF=$< IMAGE=$@ HIDDEN_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+$(FLOW_DIR)/placement.png: $(call sums,$(FLOW_DIR)/6_detail_place.def flow/image.tcl)
+	DEF=$(input) IMAGE=$@ HIDDEN_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
 	  QT_QPA_PLATFORM=offscreen /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/image.time \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/image.log; exit 1; }
 
 ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl
 
-$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_detail_place.odb flow/cts.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
-	$(call stage,cts,$<)
+$(FLOW_DIR)/7_cts.odb: $(call sums,$(FLOW_DIR)/6_detail_place.odb flow/cts.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS))
+	$(call stage,cts,$(input))
 
-$(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
-	$(call stage,global_route,$<)
+$(FLOW_DIR)/8_global_route.odb: $(call sums,$(FLOW_DIR)/7_cts.odb flow/global_route.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS))
+	$(call stage,global_route,$(input))
 
-$(FLOW_DIR)/9_detail_route.odb: $(FLOW_DIR)/8_global_route.odb flow/detail_route.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
-	$(call stage,detail_route,$<)
+$(FLOW_DIR)/9_detail_route.odb: $(call sums,$(FLOW_DIR)/8_global_route.odb flow/detail_route.tcl \
+    $(ROUTE_SETTINGS) $(CONSTRAINTS))
+	$(call stage,detail_route,$(input))
 
 # the ECO on the routed layout, one session a mode
 define eco_stage
@@ -116,34 +142,39 @@ define eco_stage
 	  || { tail -20 $(FLOW_DIR)/logs/eco_$(1).log; exit 1; }
 endef
 
-$(FLOW_DIR)/9_1_eco_shift.odb: $(FLOW_DIR)/9_detail_route.odb flow/eco.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
-	$(call eco_stage,shift,$<)
+$(FLOW_DIR)/9_1_eco_shift.odb: $(call sums,$(FLOW_DIR)/9_detail_route.odb flow/eco.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS))
+	$(call eco_stage,shift,$(input))
 
-$(FLOW_DIR)/9_2_eco_func.odb: $(FLOW_DIR)/9_1_eco_shift.odb flow/eco.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
-	$(call eco_stage,func,$<)
+$(FLOW_DIR)/9_2_eco_func.odb: $(call sums,$(FLOW_DIR)/9_1_eco_shift.odb flow/eco.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS))
+	$(call eco_stage,func,$(input))
 
-$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_2_eco_func.odb flow/finish.tcl $(ROUTE_SETTINGS)
-	$(call stage,finish,$<)
+$(FLOW_DIR)/10_final.odb: $(call sums,$(FLOW_DIR)/9_2_eco_func.odb flow/finish.tcl $(ROUTE_SETTINGS))
+	$(call stage,finish,$(input))
 
 $(FLOW_DIR)/10_final.def: $(FLOW_DIR)/10_final.odb ;
 $(FLOW_DIR)/10_final.v: $(FLOW_DIR)/10_final.odb ;
 
 # KLayout merges the routed DEF with the kit's cell layouts
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/10_final.def flow/gds.py
-	DEF=$< OUTPUT=$@ /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/gds.time \
+$(FLOW_DIR)/final.gds: $(call sums,$(FLOW_DIR)/10_final.def flow/gds.py)
+	DEF=$(input) OUTPUT=$@ /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/gds.time \
 	  python3 flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 
 # Final timing is read the way sign-off reads it: OpenROAD's extraction on the DEF,
 # one session a mode. The func session writes 10_final.spef, which the shift session reads.
-FINAL_REPORT = DEF=$< /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/final_$(1).time \
+# That session goes on writing its report after the SPEF, so the SPEF is touched at the
+# end, to avoid make taking it for older than the report.
+FINAL_REPORT = DEF=$(input) /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/final_$(1).time \
   openroad -exit -no_init -no_splash -threads $(THREADS) flow/final_report.tcl
 
-$(FLOW_DIR)/reports/final_func.txt: $(FLOW_DIR)/10_final.def flow/final_report.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
+$(FLOW_DIR)/reports/final_func.txt: $(call sums,$(FLOW_DIR)/10_final.def flow/final_report.tcl \
+    $(ROUTE_SETTINGS) $(CONSTRAINTS))
 	mkdir -p $(@D)
 	MODE=func $(call FINAL_REPORT,func) > $@ 2>&1 || { tail -20 $@; exit 1; }
+	touch $(FLOW_DIR)/10_final.spef
 
-$(FLOW_DIR)/reports/final_shift.txt: $(FLOW_DIR)/10_final.def $(FLOW_DIR)/reports/final_func.txt flow/final_report.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS)
+$(FLOW_DIR)/reports/final_shift.txt: $(call sums,$(FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.spef \
+    flow/final_report.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS))
 	MODE=shift $(call FINAL_REPORT,shift) > $@ 2>&1 || { tail -20 $@; exit 1; }
 
 .PHONY: cts route eco final gds
@@ -166,22 +197,26 @@ define view
 	  || { tail -20 $(@D)/$(1).log; exit 1; }
 endef
 
-$(VIEWS_DIR)/$(BLOCK).lef: $(FLOW_DIR)/10_final.odb flow/views.tcl
+$(VIEWS_DIR)/$(BLOCK).lef: $(call sums,$(FLOW_DIR)/10_final.odb flow/views.tcl)
 	$(call view,lef)
 
-$(VIEWS_DIR)/$(BLOCK)_ss.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views.sdc
+$(VIEWS_DIR)/$(BLOCK)_ss.lib: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef \
+    flow/views.tcl constraints/views.sdc)
 	$(call view,ss)
 
-$(VIEWS_DIR)/$(BLOCK)_ff.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views.sdc
+$(VIEWS_DIR)/$(BLOCK)_ff.lib: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef \
+    flow/views.tcl constraints/views.sdc)
 	$(call view,ff)
 
-$(VIEWS_DIR)/$(BLOCK)_shift_ss.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views_shift.sdc
+$(VIEWS_DIR)/$(BLOCK)_shift_ss.lib: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef \
+    flow/views.tcl constraints/views_shift.sdc)
 	$(call view,shift_ss)
 
-$(VIEWS_DIR)/$(BLOCK)_shift_ff.lib: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl constraints/views_shift.sdc
+$(VIEWS_DIR)/$(BLOCK)_shift_ff.lib: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef \
+    flow/views.tcl constraints/views_shift.sdc)
 	$(call view,shift_ff)
 
-$(VIEWS_DIR)/$(BLOCK).%.sdc: $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl $(CONSTRAINTS)
+$(VIEWS_DIR)/$(BLOCK).%.sdc: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl $(CONSTRAINTS))
 	$(call view,$*)
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(BLOCK),.lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .func.sdc .shift.sdc)
@@ -228,8 +263,8 @@ view-check: $(VIEW_FILES) $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef $(F
 	done; \
 	exit $$failed
 
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/10_final.def flow/image.tcl
-	DEF=$< IMAGE=$@ HIDDEN_LAYERS="M8 M9 V7 V8" \
+$(FLOW_DIR)/layout.png: $(call sums,$(FLOW_DIR)/10_final.def flow/image.tcl)
+	DEF=$(input) IMAGE=$@ HIDDEN_LAYERS="M8 M9 V7 V8" \
 	  QT_QPA_PLATFORM=offscreen /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/layout_image.time \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/logs/layout_image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/layout_image.log; exit 1; }
