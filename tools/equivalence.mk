@@ -22,32 +22,32 @@ EQUIVALENCE_LIBERTY_LIST := $(subst $(space),$(comma)$(space),$(strip $(patsubst
 equivalence: $(EQUIVALENCE_DIR)/equivalent
 
 # reference from the RTL, without the scan outputs that only the stitched netlist drives
-$(EQUIVALENCE_DIR)/in/reference.v: $(RTL_FILES) tools/equivalence.mk
+$(EQUIVALENCE_DIR)/in/reference.v: $(call sums,$(RTL_FILES) tools/equivalence.mk)
 	mkdir -p $(@D)
 	gatesyn ref --top $(TOP) -G LANES=$(LANES) --remove-port scan_out --threads $(THREADS) \
 	  $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) --findings $(@D)/findings.txt -o $@ $(RTL_FILES) \
 	  > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
 
-$(EQUIVALENCE_DIR)/in/netlist.v: $(EQUIVALENCE_NETLIST) tools/equivalence/remove_ports.tcl
+$(EQUIVALENCE_DIR)/in/netlist.v: $(call sums,$(EQUIVALENCE_NETLIST) tools/equivalence/remove_ports.tcl)
 	mkdir -p $(@D)
-	tclsh tools/equivalence/remove_ports.tcl $< $@ $(TOP) scan_out
+	tclsh tools/equivalence/remove_ports.tcl $(input) $@ $(TOP) scan_out
 
 # The stages of the synthesis run that made the netlist guide the proof.
-$(EQUIVALENCE_DIR)/in/stages/ladder.txt: $(NETLIST)
+$(EQUIVALENCE_DIR)/in/stages/ladder.txt: $(call sums,$(NETLIST))
 	@test -f $(SYNTH_DIR)/stages/ladder.txt || { echo "synthesis wrote no stages to $(SYNTH_DIR)/stages"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(dir $(@D))
 	cp -r $(SYNTH_DIR)/stages $(@D)
 
-$(EQUIVALENCE_DIR)/job.yaml: tools/equivalence/job.yaml.in tools/equivalence.mk
+$(EQUIVALENCE_DIR)/job.yaml: $(call sums,tools/equivalence/job.yaml.in tools/equivalence.mk)
 	mkdir -p $(@D)
 	sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(EQUIVALENCE_LIBERTY_LIST)|" \
-	  -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET)|" $< > $@
+	  -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET)|" $(input) > $@
 
 # The checker refuses paths through a link and inputs beside its job, so it runs
 # in the resolved folder with its inputs under in/.
-$(EQUIVALENCE_DIR)/equivalent: $(EQUIVALENCE_DIR)/job.yaml $(EQUIVALENCE_DIR)/in/reference.v \
-    $(EQUIVALENCE_DIR)/in/netlist.v $(EQUIVALENCE_DIR)/in/stages/ladder.txt
+$(EQUIVALENCE_DIR)/equivalent: $(call sums,$(EQUIVALENCE_DIR)/job.yaml $(EQUIVALENCE_DIR)/in/reference.v \
+    $(EQUIVALENCE_DIR)/in/netlist.v $(EQUIVALENCE_DIR)/in/stages/ladder.txt)
 	rm -f $@
 	cd -P $(EQUIVALENCE_DIR) && { eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }; }
 	grep -m1 'Verdict: EQUIVALENT' $(EQUIVALENCE_DIR)/run.log

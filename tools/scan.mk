@@ -13,7 +13,7 @@ SCAN_SIMULATE = poppy sim -nospecify --threads $(THREADS) --build-threads $(THRE
 # The kit models its RVT cells only, so a run-time copy is renamed for the L and SL cells
 # of the netlist. The clock gate's model comes from macros/, and the tap, fill and decap cells,
 # which have no model, get empty ones.
-$(SCAN_DIR)/cells.v: $(SCAN_CELL_MODELS) tools/scan.mk
+$(SCAN_DIR)/cells.v: $(SCAN_CELL_MODELS) $(call sums,tools/scan.mk)
 	@test -n "$(SCAN_CELL_MODELS)" || { echo "no cell models under FLOW_HOME ($(FLOW_HOME))"; exit 1; }
 	mkdir -p $(@D)
 	for flavor in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(SCAN_CELL_MODELS); done \
