@@ -67,6 +67,11 @@ module dsc_culler_tb;
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
 
+  longint apb_cycle = 0;
+
+  always @(posedge clk_apb)
+    apb_cycle <= apb_cycle + 1;
+
   // dut
   logic rst_core_n = 1'b1;
   logic rst_apb_n = 1'b1;
@@ -200,6 +205,15 @@ module dsc_culler_tb;
         end
       end
     end
+  end
+
+  // ray intake times
+  bit ray_times_kept = 1'b0;
+  longint ray_accept_cycles [$];
+
+  always @(posedge clk_core) begin
+    if (ray_times_kept && rst_core_n && ray_valid === 1'b1 && ray_ready === 1'b1)
+      ray_accept_cycles.push_back(core_cycle);
   end
 
   // descriptor source
@@ -456,6 +470,26 @@ module dsc_culler_tb;
     if (board.jobs_open.size() != 0)
       board.fail("testbench: CONTROL written with jobs open");
     apb_write(REG_CONTROL, {31'd0, accept_all});
+  endtask
+
+  // Cycles that belong to another slave on the bus, with apb_psel low while the address, direction,
+  // data and enable change. Addresses cover this block's registers and counters.
+  task automatic apb_other_slave(int cycles);
+    logic [11:0] address [8] = '{REG_ID, REG_STALL_THRESHOLD, REG_CONTROL, REG_STATUS, REG_JOBS, REG_RAYS,
+                                 REG_STALL_CYCLES, 12'h0f0};
+    while (apb_busy)
+      @(posedge clk_apb);
+    apb_busy = 1'b1;
+    repeat (cycles) begin
+      apb_paddr = address[random_range(0, 7)];
+      apb_pwrite = random_chance(50);
+      apb_pwdata = random_word();
+      apb_penable = random_chance(50);
+      @(posedge clk_apb);
+      #(apb_drive_ns);
+    end
+    apb_penable = 1'b0;
+    apb_busy = 1'b0;
   endtask
 
   // resets
@@ -1342,6 +1376,7 @@ module dsc_culler_tb;
 
   task automatic test_apb_reset();
     logic [31:0] value;
+    logic [31:0] previous;
     bit error;
     bit aborted;
     real length_ns;
@@ -1429,6 +1464,28 @@ module dsc_culler_tb;
     check_counters("APB reset, core held");
     set_control(1'b0);
     check_idle("APB reset");
+
+    // transfers to other slaves between this block's own, with jobs running
+    apb_write(REG_STALL_THRESHOLD, 9);
+    set_streams(10);
+    board.add_mixed_jobs(12, 3, 30);
+    previous = 0;
+    for (int n = 0; n < 32; n++) begin
+      apb_other_slave(random_range(1, 6));
+      case (n % 4)
+        0: apb_expect(REG_STALL_THRESHOLD, 9, "after other-slave cycles");
+        1: apb_expect(REG_CONTROL, 0, "after other-slave cycles");
+        2: apb_expect(REG_ID, ID_VALUE, "after other-slave cycles");
+        default: begin
+          apb_read(REG_RAYS, value);
+          if (value < previous || value > board.rays_seen)
+            board.fail($sformatf("after other-slave cycles: RAYS reads %0d, earlier %0d, %0d accepted", value,
+                                 previous, board.rays_seen));
+          previous = value;
+        end
+      endcase
+    end
+    check_idle("APB reset, other slaves");
   endtask
 
   task automatic both_resets_assert();
@@ -1441,6 +1498,7 @@ module dsc_culler_tb;
 
   task automatic test_both_resets();
     logic [31:0] value;
+    longint first_apb_cycle;
     bit error;
     bit aborted;
     apb_write(REG_STALL_THRESHOLD, 20);
@@ -1518,6 +1576,40 @@ module dsc_culler_tb;
     rst_apb_n = 1'b1;
     rst_core_n = 1'b1;
     check_idle("both resets");
+
+    // With scan_mode high and scan_en low, the pins reach the logic without the synchronizers. The
+    // ports are then open at the second clk_core edge after the release, which a synchronized
+    // release cannot give, and an APB read in the first cycle takes no wait state.
+    both_resets_assert();
+    scan_mode = 1'b1;
+    #(RESET_MIN_NS);
+    core_reset_release();
+    repeat (2)
+      @(posedge clk_core);
+    if (ray_ready !== 1'b1 || desc_ready !== 1'b1 || fill_ready !== 1'b1)
+      board.fail($sformatf("scan mode: ray_ready %b desc_ready %b fill_ready %b at the second edge after the release",
+                           ray_ready, desc_ready, fill_ready));
+    #(random_real(5.0, 20.0));
+    apb_reset_release();
+    first_apb_cycle = apb_cycle;
+    apb_transfer(1'b0, REG_ID, '0, 1'b0, value, error, aborted);
+    if (aborted || error || value !== ID_VALUE || apb_cycle - first_apb_cycle > 2)
+      board.fail($sformatf("scan mode: ID read in the first cycle after the release: %h, pslverr %b, %0d clk_apb edges",
+                           value, error, apb_cycle - first_apb_cycle));
+    wait_configured("scan mode");
+    apb_write(REG_STALL_THRESHOLD, 12);
+    board.add_mixed_jobs(10, 3, 30);
+    wait_idle(20000, "scan mode");
+    check_counters("scan mode");
+    both_resets_assert();
+    scan_mode = 1'b0;
+    #(RESET_MIN_NS);
+    settle_off_edges();
+    rst_apb_n = 1'b1;
+    rst_core_n = 1'b1;
+    wait_configured("after scan mode");
+    board.add_mixed_jobs(8, 3, 30);
+    check_idle("after scan mode");
   endtask
 
   task automatic test_latency();
@@ -1547,6 +1639,20 @@ module dsc_culler_tb;
       void'(board.add_job(build_scene(SCENE_HIT, 0.4, 2.0), 1 + n % 4, 1'b0));
     wait_idle(20000, "latency, stream");
     $display("FIGURE latency_stream_end_cycles_max %0d", board.latency_any_end_max);
+
+    // ray setup rate, with every slot free and the rays offered back to back
+    wait_cycles(20);
+    ray_accept_cycles.delete();
+    ray_times_kept = 1'b1;
+    for (int n = 0; n < 16; n++)
+      void'(board.add_job(build_scene(SCENE_HIT, 0.4, 2.0), 1, 1'b0));
+    wait_idle(5000, "latency, ray burst");
+    ray_times_kept = 1'b0;
+    if (ray_accept_cycles.size() != 16)
+      board.fail($sformatf("ray burst: %0d of 16 rays seen", ray_accept_cycles.size()));
+    else if (ray_accept_cycles[15] - ray_accept_cycles[0] > 8 * 15)
+      board.fail($sformatf("ray burst: 16 rays took %0d cycles, more than 8 for each",
+                           ray_accept_cycles[15] - ray_accept_cycles[0]));
     check_idle("latency");
   endtask
 
