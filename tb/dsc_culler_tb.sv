@@ -1115,6 +1115,55 @@ module dsc_culler_tb;
                              job.result.e1y));
     end
 
+    // A dominant component of 1.5 * 2^-125 gives Sz near 2^124.4, large but finite, so the job is
+    // tested normally and passes on only the children around the hit.
+    for (int n = 0; n < 3; n++) begin
+      scene view;
+      real local_vertex [3][3];
+      job_entry job;
+      local_vertex[0] = '{-1.0, -1.0, 4.0};
+      local_vertex[1] = '{3.0, -1.0, 4.0};
+      local_vertex[2] = '{-1.0, 3.0, 4.0};
+      view = axis_scene(n, local_vertex, 2.0 ** 127);
+      view.direction[n] = 1.5 * 2.0 ** -125;
+      job = board.add_job(view, 2, 1'b0);
+      if (job.result.status != MODEL_JOB_NORMAL || job.result.t.lower[17:10] != 8'hfd
+          || job.open_beats.size() == 0 || job.open_beats.size() > 3)
+        board.fail($sformatf("testbench: large Sz case %0d has status %0d, T %h, %0d beats", n, job.result.status,
+                             job.result.t, job.open_beats.size()));
+    end
+
+    // NaN payloads held only in the bits below the internal fraction, first in the origin's ky for
+    // each dominant axis, then in every FP32 field
+    for (int n = 0; n < 30; n++) begin
+      scene view;
+      logic [255:0] ray;
+      logic [639:0] record;
+      logic [31:0] value;
+      job_entry job;
+      value = {n % 2 == 1, 8'hff, 10'd0, 13'(random_range(1, 8191))};
+      if (n < 3) begin
+        real local_vertex [3][3];
+        local_vertex[0] = '{-1.0, -1.0, 4.0};
+        local_vertex[1] = '{3.0, -1.0, 4.0};
+        local_vertex[2] = '{-1.0, 3.0, 4.0};
+        view = axis_scene(n, local_vertex, 1000.0);
+      end else begin
+        view = build_scene(SCENE_HIT, 0.3, 1.0);
+      end
+      ray = view.ray_data(board.take_ray_id());
+      record = view.record();
+      if (n < 3)
+        ray[32 * ((n + 2) % 3) +: 32] = value;
+      else if (n < 10)
+        ray[32 * (n - 3) +: 32] = value;
+      else
+        record[32 * (n - 10) +: 32] = value;
+      job = board.add_job_raw(ray, record, board.make_info(2, 1'b0));
+      if (job.result.status != MODEL_JOB_SPECIAL)
+        board.fail($sformatf("testbench: NaN payload case %0d has status %0d", n, job.result.status));
+    end
+
     special_jobs = board.expected_special;
     wait_idle(60000, "special");
     $display("special: %0d jobs, %0d of them special", board.expected_jobs, special_jobs);
