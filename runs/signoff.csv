@@ -12,6 +12,7 @@ dsc_culler,bench_latency_stream_end_cycles_max,364
 dsc_culler,bench_low_survival_window_end_ns,2709.7
 dsc_culler,bench_low_survival_window_start_ns,1719.7
 dsc_culler,bench_parents_per_job,47.8
+dsc_culler,bench_schedule_lead_cycles,38
 dsc_culler,bench_survivors_per_parent,2.066
 dsc_culler,bench_survivors_per_parent_low_survival,1.456
 dsc_culler,bench_workload_window_end_ns,3639.7
@@ -42,6 +43,7 @@ dsc_culler_quad,bench_latency_stream_end_cycles_max,196
 dsc_culler_quad,bench_low_survival_window_end_ns,2199.7
 dsc_culler_quad,bench_low_survival_window_start_ns,1659.7
 dsc_culler_quad,bench_parents_per_job,47.8
+dsc_culler_quad,bench_schedule_lead_cycles,37
 dsc_culler_quad,bench_survivors_per_parent,2.066
 dsc_culler_quad,bench_survivors_per_parent_low_survival,1.516
 dsc_culler_quad,bench_workload_window_end_ns,2059.7
