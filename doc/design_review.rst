@@ -212,7 +212,7 @@ Four-lane derivative
 The plan of the four-lane derivative ``dsc_culler_quad`` was reviewed in the
 same way, for what breaks between two lanes and four. The throughput argument
 at one parent per cycle and the 13-cycle bound were found to hold. D1 to D5 are
-the findings.
+the findings. D6 was found later, by the derivative's first release run.
 
 .. list-table::
    :header-rows: 1
@@ -232,14 +232,15 @@ the findings.
        lattice phase with the four-lane workload. It read 2.82% on VDD and
        3.00% on VSS, so the east band's M6 was extended over the lane column,
        with wider middle straps and M5 pairs of its own over the east 81 µm.
-       The worst phase then reads 2.63% and 2.75%.
+       The worst phase then reads 2.63% and 2.75%, and 2.61% and 2.73% on
+       the routed layout at sign-off.
      - ``runs/18_four_lane_power_grid.rst``, sign-off's ir check at the worst
        phase
    * - D2
      - Both configurations carry the cell name ``dsc_culler`` in their LEF,
        Liberty, GDS and netlist, and a flow that reads both keeps one.
      - minor
-     - Kept, because the shared testbench instantiates ``dsc_culler``. The two
+     - Kept, because the testbench instantiates ``dsc_culler``. The two
        are alternatives for a chip, which uses one of them for all its
        cullers. Hand-off files carry the configuration in their names.
      - ``doc/integration.rst``, hand-off file names
@@ -271,3 +272,16 @@ the findings.
        and floorplan checks, the equivalence proof and its early sign-off,
        beside the released block's.
      - CI, seen to fail on a broken derivative floorplan setting
+   * - D6
+     - At a release the mutant check counts only the design's own
+       testbench, not a configuration's extra one. The issue-schedule check
+       lived in an extra four-lane testbench, so the design's testbench caught
+       25 of 30 mutants at four lanes against a bar of 26, and the release
+       sign-off failed where the plain one passed.
+     - serious
+     - The schedule check moved into the design's testbench as
+       ``+test=schedule``, which reads ``LANES`` from ``PARAMS`` and runs in
+       both design files. Each four-lane survivor got a directed test where
+       its change can reach a port or counter, and a written reason where it
+       cannot (README, mutant survivors).
+     - Sign-off of both blocks with ``--release``, mutants included
