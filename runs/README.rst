@@ -265,10 +265,38 @@ wiring. A dash is a figure that the stage reached does not give.
      - -
      - 0
      - 12,482.1
+   * - `24_release <24_release.rst>`_
+     - f47713f
+     - 2
+     - GDS, release sign-off: SIGNOFF PASS
+     - 64,782
+     - +33.5
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 10,246
+   * - `24_release <24_release.rst>`_
+     - f47713f
+     - 4
+     - GDS, release sign-off: SIGNOFF PASS
+     - 80,902
+     - +33.1
+     - 0
+     - +5.0 (FF)
+     - -
+     - 0
+     - 12,482.1
 
 ``signoff.csv`` holds the main figures of 15_closing_signoff for
 ``dsc_culler`` and of 19_four_lane_signoff for ``dsc_culler_quad``, written by
-the sign-off command with ``--record``.
+the sign-off command with ``--record``. Their bench figures were written again
+with ``--only bench --record`` for the testbench of 22_release_testbench,
+which added the schedule run's figure and left the others unchanged.
+
+22_release_testbench (the testbench and its mutant draws) ran no layout, and
+23_content_builds (rebuilds by content) rebuilt the released layouts
+unchanged, so neither has a row.
 
 ``placement.png`` is the placed design of 02_placement (cells grey, macros
 hatched), from ``make runs/placement.png``. ``layout.png`` is the routed
