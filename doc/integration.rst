@@ -135,8 +135,8 @@ pitch, each bump at the nearest crossing of its rail's M9 and M8 straps
 worst where a lattice column falls just east of the die and a row just north
 of it, which leaves a register file at the east edge 55 µm from the nearest
 bump. The sign-off configuration feeds each rail at that worst phase, where
-the drop is 2.86% on VDD and 2.95% on VSS against the 3% limit
-(``runs/13_east_band_m6.rst``).
+the drop is 2.86% on VDD and 2.95% on VSS against the 3% limit, at 47.1 mW
+(release 1.2 sign-off, ``runs/24_release.rst``).
 
 The block held 3% per rail at every phase of the 50 µm lattice that was
 solved, 87 for VDD and 92 for VSS, each bump on one point of its rail's M9
@@ -150,13 +150,14 @@ Clocks and timing views
 
 ``clk_core`` enters at the middle of the south edge. Its tree reaches the
 registers 227 to 248 ps after the pin at SS (mean 234 ps) and 135 to 152 ps at
-FF (mean 142 ps), with 21.3 and 17.0 ps of skew, macros included. The timing
-views give these delays as the clock tree path of ``clk_core``, and the parent
-balances its tree with them, because the port budgets are referred to the
-clock at the neighbouring blocks' registers, which must arrive with the
-block's mean register arrival. In func mode ``clk_apb``
-is asynchronous to ``clk_core``, and every path between them inside the block
-is bounded and synchronized.
+FF (mean 142 ps), with 21.3 and 17.0 ps of skew, macros included, as
+``make clock-report`` read them in the release 1.2 sign-off
+(``runs/24_release.rst``). The timing views give these delays as the clock
+tree path of ``clk_core``, and the parent balances its tree with them, because
+the port budgets are referred to the clock at the neighbouring blocks'
+registers, which must arrive with the block's mean register arrival. In func
+mode ``clk_apb`` is asynchronous to ``clk_core``, and every path between them
+inside the block is bounded and synchronized.
 
 Each timing view was written with one corner's libraries loaded and the
 constraints of one mode:
@@ -205,19 +206,20 @@ Under the parent constraints in ``tests/cases/views/parent.sdc`` (func) and
 ``tests/cases/views/parent_shift.sdc`` (shift), ``make view-check`` compares
 the worst setup and hold slack of each port group in each view with the flat
 block, and fails if a view reads more than 1 ps optimistic or 10 ps
-pessimistic. Every view reads between 0.2 and 4.5 ps pessimistic
-(``runs/15_closing_signoff.rst``).
+pessimistic. Every view reads between 0.2 and 4.5 ps pessimistic in the
+release 1.2 sign-off (``runs/24_release.rst``).
 
 Hold at the block's pins
 ------------------------
 
 The block meets hold with a minimum external delay of 0 at every port. At
 sign-off its least hold slack beyond the 8 ps uncertainty is 6.4 ps at FF and
-13.6 ps at SS, over all paths, ports included. The timing views read hold at
-the ports no better than the flat block does, so the parent needs no margin
-of its own for the block. The parent must keep its minimum delays into the
-block at 0 or more against the block's mean clock arrival, and check hold at
-the block's pins at FF with the views.
+13.6 ps at SS, over all paths, ports included (release 1.2 sign-off,
+``runs/24_release.rst``). The timing views read hold at the ports no better
+than the flat block does, so the parent needs no margin of its own for the
+block. The parent must keep its minimum delays into the block at 0 or more
+against the block's mean clock arrival, and check hold at the block's pins at
+FF with the views.
 
 Resets and bring-up
 -------------------
@@ -292,10 +294,10 @@ gate together.
      - 65
      - inverted
 
-The lengths and polarities are those of the final netlist, as read by
-``make scan-shift`` and shown by its shift simulation. The test pattern
-generator must read them from the netlist of each release, since a new layout
-restitches the chains.
+The lengths and polarities are those of the final netlist, as read by ``make
+scan-shift`` and shown by its shift simulation in the release 1.2 sign-off
+(``runs/24_release.rst``). The test pattern generator must read them from the
+netlist of each release, since a new layout restitches the chains.
 
 Estimates
 ---------
@@ -365,8 +367,8 @@ the east 178.5 µm of the core, and the east 81 µm have extra M5 straps
 (``doc/specification.rst``, Power grid). Four bump columns cover the wider
 die, so the east bumps feed the whole east side. The worst phase of the
 assumed 50 µm lattice is an offset of 37, 27 µm for VDD and 12, 0.5 µm for
-VSS, where the drop is 2.63% and 2.75% at 53.4 mW
-(``runs/18_four_lane_power_grid.rst``). The parent must run the block's IR
+VSS, where the drop is 2.61% and 2.73% at 53.0 mW in the release 1.2
+sign-off (``runs/24_release.rst``). The parent must run the block's IR
 analysis again with its bump map, as for the two-lane block.
 
 ``clk_core`` reaches the registers 234 to 262 ps after the pin at SS (mean
@@ -376,6 +378,8 @@ the timing views carry. Under the parent constraints of ``make view-check``
 every view reads between 0.2 and 4.3 ps pessimistic against the flat block.
 Hold is met with a minimum external delay of 0 at every port, and the least
 hold slack beyond the 8 ps uncertainty is 5.0 ps at FF and 22.8 ps at SS.
+These figures, and the scan chain lengths below, come from the release 1.2
+sign-off (``runs/24_release.rst``).
 
 The scan chains are eight, as in the two-lane block, with seven of 2,243 or
 2,244 flops on ``clk_core`` and one of 65 on ``clk_apb``. Their order and
