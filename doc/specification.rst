@@ -583,6 +583,9 @@ cycle at four lanes and one per two cycles at two lanes, argued as follows.
 queue is read in cycle 11, its data is valid in cycle 12 and lands in the
 fetch register in cycle 13, and the first child drives the bank pins in cycle
 14. The loop latency R is therefore 14 cycles at four lanes and 15 at two.
+The bench run ``+test=schedule`` holds every candidate beat of a job that runs
+alone to this schedule, one issue slot per parent and R cycles from a parent to
+its first child.
 
 *Job residence.* A job's levels follow each other at intervals of R, and its
 eight leaf-level parents take 8 issue slots at four lanes and 16 at two. With
