@@ -285,3 +285,58 @@ the findings. D6 was found later, by the derivative's first release run.
        its change can reach a port or counter, and a written reason where it
        cannot (README, mutant survivors).
      - Sign-off of both blocks with ``--release``, mutants included
+
+Macro clock gates
+-----------------
+
+Release 1.3 gates every macro clock pin to save power. The change was
+reviewed in the same way, from the requirements, the specification and the
+change, with the testbench runs of both lane counts. Cycle behavior was found
+unchanged. P1 to P4 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - With the gate opened by the enable alone, a bank is not clocked while
+       a stall holds a read that does not repeat, so the macro keeps the word
+       and the block works. A fault that drops the repeated read of a bank
+       (or of the work queue at four lanes) then passes every testbench run,
+       where the released block fails it with unknown candidate bits.
+     - medium
+     - The gate of a read port also stays open for the cycle after a read, so
+       the read word turns unknown after a cycle without a read, as at an
+       ungated macro. Both faults fail the testbench again.
+     - ``+test=stall`` and ``+test=malformed`` at two lanes, ``+test=stall``
+       at four, each on the two faults
+   * - P2
+     - The stall reaches the new gates of both banks, the work queue's read
+       port and both queues' write ports through their enables. The stall
+       path script gives those gates no stage and fails them as units that
+       keep running through a stall.
+     - serious
+     - The script assigns each macro gate to the stage that drives its
+       enable: the banks to issue, the work queue's read to fetch, and both
+       writes to the result stage.
+     - ``make stall-paths`` at SS and FF
+   * - P3
+     - The specification said that every gate is open while its stage is in
+       reset, and did not name the macro gates, which are closed in a core
+       reset because no access is made then.
+     - low
+     - The specification describes the macro gates and their enables.
+     - This document and the specification
+   * - P4
+     - At two lanes no testbench run stalls while a work-queue read is in
+       flight, so a fault in the work queue's repeated read is caught at four
+       lanes only. This was so before the change.
+     - low
+     - None in this release, whose testbench is held unchanged. Listed among
+       the open items.
+     - ``+test=stall`` at four lanes

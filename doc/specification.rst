@@ -774,11 +774,21 @@ each stage of the setup units. The enable of a frozen stage's gate is low while
 the stall is asserted. Every gate is open while its stage is in reset and while
 ``scan_en`` is high.
 
+Each macro clock pin has a gate of its own in the macro's wrapper, because the
+kit's macro views charge every clock edge as a full access. The gate is open in
+a cycle that reads or writes the macro, and in the cycle after a read, whose
+edge makes the read word unknown as it would at an ungated macro. The macro
+therefore sees the same read word in every cycle as with a free-running clock,
+and its gate is closed during a core reset, when no access is made. While the
+stall is asserted, a bank or work-queue read that repeats keeps its gate open.
+
 Memories
 ========
 
 All five macros sit behind wrappers. Read data is valid in the cycle after a
-read (enable high, write low) and is unknown after a cycle without a read.
+read (enable high, write low) and is unknown after a cycle without a read. Each
+wrapper gates the macro's clock (see the clock gates above), and the gate keeps
+that rule exact.
 
 .. list-table::
    :header-rows: 1

@@ -166,6 +166,7 @@ module dsc_fill (
 
   dsc_sram_pyramid u_bank0 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(bank_write[0] || read_enable[0]),
     .write(bank_write[0]),
     .address(bank_write[0] ? {1'b0, write_address} : read_address),
@@ -175,6 +176,7 @@ module dsc_fill (
 
   dsc_sram_pyramid u_bank1 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(bank_write[1] || read_enable[1]),
     .write(bank_write[1]),
     .address(bank_write[1] ? {1'b0, write_address} : read_address),

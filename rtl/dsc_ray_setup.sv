@@ -298,6 +298,7 @@ module dsc_ray_setup (
 
   dsc_sram_ray u_ray_buffer (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(write_pending || rb_read_request),
     .write(write_pending),
     .address(write_pending ? word_slot : rb_read_slot),

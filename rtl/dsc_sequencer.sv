@@ -466,6 +466,7 @@ module dsc_sequencer #(
 
   dsc_sram_queue u_work_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(work_write_fire),
     .write_address(work_write_pointer),
     .write_data(64'(result.data)),
@@ -478,6 +479,7 @@ module dsc_sequencer #(
 
   dsc_sram_queue u_leaf_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(leaf_write_fire),
     .write_address(leaf_write_pointer),
     .write_data(64'(result.data[LEAF_WIDTH-1:0])),

@@ -152,6 +152,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 lappend stage_gates count u_sequencer.u_count_gate result u_sequencer.u_result_gate
 
+# the macro clock gates, whose enables are the macro pins that a stage drives
+lappend stage_gates issue u_fill.u_bank0.u_clock_gate issue u_fill.u_bank1.u_clock_gate \
+  fetch u_sequencer.u_work_queue.u_read_gate result u_sequencer.u_work_queue.u_write_gate \
+  result u_sequencer.u_leaf_queue.u_write_gate
+
 # Every gate enable is searched, so that a stall path into a unit that must keep
 # running shows up too.
 set endpoints {}
