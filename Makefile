@@ -433,6 +433,37 @@ hold-buffers: $(FLOW_DIR)/10_final.def scripts/hold_buffers.tcl $(FLOW_SETTINGS)
 	  > $(FLOW_DIR)/logs/hold_buffers.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/hold_buffers.log; exit 1; }
 	grep -v '^\[' $(FLOW_DIR)/logs/hold_buffers.log
 
+# power of a sign-off run by cell class and by unit
+# A run of signoff with --out X is read with POWER_RUN=X.
+.PHONY: power-breakdown power-breakdown-selftest
+POWER_RUN ?= build/signoff/$(BLOCK)
+POWER_CONFIG ?= signoff/$(BLOCK).toml
+
+power-breakdown: scripts/power_breakdown.tcl
+	tclsh scripts/power_breakdown.tcl $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json $(POWER_CONFIG)
+
+# Each case must fail with the line in its file expected, or pass where that holds "pass".
+POWER_CASES := $(patsubst %/expected,%,$(sort $(wildcard tests/cases/power/*/expected)))
+
+power-breakdown-selftest: scripts/power_breakdown.tcl
+	@failed=0; \
+	[ -n "$(POWER_CASES)" ] || { echo "FAIL no cases in tests/cases/power"; exit 1; }; \
+	for case in $(POWER_CASES); do \
+	  expected=$$(cat $$case/expected); \
+	  output=$$(tclsh scripts/power_breakdown.tcl $$case/instances.tsv $$case/report.json $$case/signoff.toml 2>&1); \
+	  status=$$?; \
+	  if [ "$$expected" = pass ] && [ $$status -eq 0 ]; then \
+	    echo "pass $$case: passes"; \
+	  elif [ "$$expected" != pass ] && [ $$status -ne 0 ] && grep -qxF -- "$$expected" <<< "$$output"; then \
+	    echo "pass $$case: $$expected"; \
+	  else \
+	    echo "FAIL $$case: expected $$expected, got exit $$status:"; \
+	    tail -3 <<< "$$output"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # Sign-off of the level: the command itself, then the project's own checks on the final layout.
 .PHONY: signoff
 SIGNOFF_STEPS := signoff-run equivalence-final clock-report stall-paths scan-shift-final reset-x \
