@@ -4,7 +4,7 @@ EQUIVALENCE_BUDGET ?= 900
 
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIVALENCE_LIBERTY := \
-  $(foreach vt,LVT SLVT, \
+  $(foreach vt,RVT LVT SLVT, \
     $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \

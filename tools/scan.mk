@@ -10,13 +10,13 @@ SCAN_SIMULATE = poppy sim -nospecify --threads $(THREADS) --build-threads $(THRE
 
 .PHONY: scan-shift
 
-# The kit models its RVT cells only, so a run-time copy is renamed for the L and SL cells
-# of the netlist. The clock gate's model comes from macros/, and the tap, fill and decap cells,
-# which have no model, get empty ones.
+# The kit models its RVT cells only, so a run-time copy is taken for each flavor and
+# renamed for the L and SL cells. The clock gate's model comes from macros/, and the
+# tap, fill and decap cells, which have no model, get empty ones.
 $(SCAN_DIR)/cells.v: $(SCAN_CELL_MODELS) $(call sums,tools/scan.mk)
 	@test -n "$(SCAN_CELL_MODELS)" || { echo "no cell models under FLOW_HOME ($(FLOW_HOME))"; exit 1; }
 	mkdir -p $(@D)
-	for flavor in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(SCAN_CELL_MODELS); done \
+	for flavor in R L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(SCAN_CELL_MODELS); done \
 	  | sed -e '/^module ICGx1_ASAP7_75t_L /,/^endmodule/d' > $@
 	for cell in $(SCAN_PHYSICAL_CELLS); do echo "module $${cell}_ASAP7_75t_L; endmodule"; done >> $@
 
