@@ -108,6 +108,10 @@ proc report_clock_sinks {clock band} {
   set port_cells {}
   foreach pin [concat [get_fanout -flat -endpoints_only -from [all_inputs -no_clocks]] \
       [get_fanin -flat -startpoints_only -to [all_outputs]]] {
+    # a reset port is a start point too, and has no cell of its own
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+      continue
+    }
     dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
   }
   set registers {}
