@@ -121,7 +121,7 @@ $(FLOW_DIR)/placement.png: $(call sums,$(FLOW_DIR)/6_detail_place.def flow/image
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/image.log; exit 1; }
 
-ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl
+ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl flow/vt_swap.tcl
 
 $(FLOW_DIR)/7_cts.odb: $(call sums,$(FLOW_DIR)/6_detail_place.odb flow/cts.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS))
 	$(call stage,cts,$(input))

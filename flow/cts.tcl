@@ -36,6 +36,14 @@ estimate_parasitics -placement
 report_figures func
 
 repair_timing -setup -setup_margin $setup_margin
+
+# Threshold voltage by slack comes ahead of hold repair, so that the slower data
+# paths at ff need fewer hold buffers.
+source flow/vt_swap.tcl
+swap_vt_by_slack $vt_swap_floor {estimate_parasitics -placement}
+estimate_parasitics -placement
+report_figures func
+
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 estimate_parasitics -placement

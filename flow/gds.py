@@ -10,8 +10,8 @@ output = os.environ["OUTPUT"]
 top = "dsc_culler"
 
 tech_lef = os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")
-cell_lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "SL")]
-cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "SL")]
+cell_lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
 
 # macros used by the DEF, each with its LEF abstract
 with open(def_file) as text:

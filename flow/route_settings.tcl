@@ -3,7 +3,7 @@ source flow/settings.tcl
 # timing corners
 set sdc_shift constraints/shift.sdc
 set fast_libs {}
-foreach vt {LVT SLVT} {
+foreach vt {RVT LVT SLVT} {
   lappend fast_libs \
     $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
@@ -23,6 +23,11 @@ set clock_delay_cell BUFx2_ASAP7_75t_L
 # Setup is repaired to zero before routing, and to its margin by the ECO stage on
 # extracted wires.
 set setup_margin 0
+
+# A data cell takes a higher threshold voltage where its paths keep this much setup
+# slack at ss on the placement's wire estimates. It lies above the ECO's setup margin,
+# so that the paths that set the block's worst slack keep their cells.
+set vt_swap_floor 50
 
 # After the tree, hold is repaired to 6 ps above the SDC's uncertainty. At 95% of the
 # data ends within 30 ps of the target, extraction of the routed block read hold no
@@ -50,7 +55,7 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # values in kilohms, the timer's unit.
 set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 set fill_cells {}
-foreach vt {L SL} {
+foreach vt {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }

@@ -6,11 +6,12 @@ set sdc_func constraints/func.sdc
 # kit and macro views
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set sram_masters {fakeram7_64x256 fakeram_256x128 fakeregfile_128x64}
 set slow_libs {}
-foreach vt {LVT SLVT} {
+foreach vt {RVT LVT SLVT} {
   lappend slow_libs \
     $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
@@ -21,7 +22,8 @@ foreach vt {LVT SLVT} {
 foreach master $sram_masters {
   lappend slow_libs $lib_dir/$master.lib
 }
-set dont_use_cells {DFFHQx4_* DFFLQ* *DFF*_SL SDF*_SL DHL* DLL* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}
+# RVT cells come only from the threshold voltage swap (flow/vt_swap.tcl)
+set dont_use_cells {DFFHQx4_* DFFLQ* *DFF*_SL SDF*_SL DHL* DLL* ICG* *x1p*_ASAP7_* *xp*_ASAP7_* *_ASAP7_75t_R}
 
 # floorplan
 set site asap7sc7p5t
