@@ -69,7 +69,8 @@ include scripts/release_equivalence.mk
 
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/$(TOP).v: $(call sums,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
+# design.json, where present, lists the RTL files
+$(SYNTH_DIR)/$(TOP).v: $(call sums,$(wildcard design.json) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
 	mkdir -p $(@D)
 	LANES=$(LANES) SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SDC=constraints/func.sdc \
 	  THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
