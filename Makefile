@@ -296,7 +296,8 @@ clean-flow:
 
 CI_STEPS_dsc_culler := signoff-function place check-placed equivalence early check-floorplan \
   check-floorplan-selftest scan-shift reset-x release-equivalence
-CI_STEPS_dsc_culler_quad := signoff-function place check-placed equivalence early check-floorplan
+CI_STEPS_dsc_culler_quad := signoff-function place check-placed equivalence early check-floorplan \
+  release-equivalence
 SIGNOFF_FUNCTION_dsc_culler := lock,design,bench,coverage,mutants
 SIGNOFF_FUNCTION_dsc_culler_quad := lock,design,bench
 CI_DIR := build/ci

@@ -262,7 +262,10 @@ the findings. D6 was found later, by the derivative's first release run.
      - serious
      - Four-lane changes are confined to what ``LANES`` = 4 selects.
        ``make release-equivalence`` proves the two-lane elaboration of the
-       current RTL equal to release 1.0's on every landing.
+       current RTL equal to release 1.0's on every landing. From release 1.3
+       it compares both lane counts with release 1.2, whose two-lane
+       elaboration it had shown equal to release 1.0's, and proves the
+       enable of every macro clock gate.
      - CI, and the released block's sign-off with its record
    * - D5
      - CI checked only the derivative's lock, design and bench, so an illegal
