@@ -44,7 +44,9 @@ swap_vt_by_slack $vt_swap_floor {estimate_parasitics -placement}
 estimate_parasitics -placement
 report_figures func
 
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+set_dont_use $hold_buffers
 detailed_placement
 estimate_parasitics -placement
 report_figures func
@@ -54,7 +56,9 @@ set_mode shift
 read_sdc $sdc_shift
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+set_dont_use $hold_buffers
 detailed_placement
 global_connect
 check_placement

@@ -45,7 +45,7 @@ proc pin_shapes {master pin} {
 # ones are legalized, and only the nets of new or moved cells, and of resized cells'
 # pins whose shapes changed, lose their wires.
 proc repair_round {mode} {
-  global eco_hold_margin eco_setup_margin hold_repair_options fill_cells bottom_layer top_layer
+  global eco_hold_margin eco_setup_margin hold_repair_options hold_buffers fill_cells bottom_layer top_layer
   set block [ord::get_db_block]
 
   remove_fillers
@@ -58,7 +58,9 @@ proc repair_round {mode} {
   if {$mode eq "func" && [sta::worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
+  unset_dont_use $hold_buffers
   repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+  set_dont_use $hold_buffers
 
   set locked {}
   foreach inst [$block getInsts] {

@@ -37,6 +37,9 @@ set vt_swap_floor 50
 # on extracted wires: a margin that covered them would pad every end for a few.
 set hold_margin 6
 
+# Hold buffers are RVT, which give a path the same delay with fewer cells that leak less.
+set hold_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
 # options of the layout tool's own hold repair, given by the make include
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 
