@@ -147,3 +147,8 @@ build = "cat tests/cases/timing/short_period.sdc >> constraints/func.sdc"
 command = "make -o build/flow/10_final.odb -o build/flow/10_final.spef stall-paths"
 says = "misses by"
 needs = ["build/flow/10_final.odb", "build/flow/10_final.spef"]
+
+# power at SS on the workload, 10% under release 1.2's 47.06 mW
+[[goal]]
+figure = "power_mw"
+max = 42.3

@@ -142,3 +142,8 @@ build = "cat tests/cases/timing/short_period.sdc >> constraints/func.sdc"
 command = "make BLOCK=dsc_culler_quad -o build/dsc_culler_quad/flow/10_final.odb -o build/dsc_culler_quad/flow/10_final.spef stall-paths"
 says = "misses by"
 needs = ["build/dsc_culler_quad/flow/10_final.odb", "build/dsc_culler_quad/flow/10_final.spef"]
+
+# power at SS on the workload, 10% under release 1.2's 53.02 mW
+[[goal]]
+figure = "power_mw"
+max = 47.7
