@@ -51,11 +51,14 @@ proc clock_tree_cells {} {
   return $cells
 }
 
+# Worst setup slack over a cell's pins, or nothing for a cell that no timed path
+# passes, such as the buffers of scan_en under case analysis. Such a cell keeps its
+# threshold voltage, because its drive is judged nowhere here.
 proc instance_slack {name} {
-  set worst 1e30
+  set worst ""
   foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
     set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < $worst} {
+    if {[string is double -strict $slack] && $slack < 1e29 && ($worst eq "" || $slack < $worst)} {
       set worst $slack
     }
   }
@@ -77,6 +80,8 @@ proc count_vt {} {
 # The update script brings the parasitics up to date after each batch.
 proc swap_vt_by_slack {floor update} {
   set skip [clock_tree_cells]
+  set slew_violations [sta::max_slew_violation_count]
+  set capacitance_violations [sta::max_capacitance_violation_count]
   set changed {}
   set kept {}
   foreach gap {200 100 50 25 12 0} {
@@ -89,7 +94,11 @@ proc swap_vt_by_slack {floor update} {
         continue
       }
       set next [next_vt_master $master]
-      if {$next eq "" || [instance_slack $name] < $floor + $gap} {
+      if {$next eq ""} {
+        continue
+      }
+      set slack [instance_slack $name]
+      if {$slack eq "" || $slack < $floor + $gap} {
         continue
       }
       replace_cell $name $next
@@ -102,7 +111,8 @@ proc swap_vt_by_slack {floor update} {
     while {1} {
       set back {}
       dict for {name masters} $changed {
-        if {[instance_slack $name] < $floor} {
+        set slack [instance_slack $name]
+        if {$slack ne "" && $slack < $floor} {
           lappend back $name
         }
       }
@@ -120,4 +130,10 @@ proc swap_vt_by_slack {floor update} {
     puts [format "vt swap above %.0f ps: %d changes, %d cells taken back" [expr {$floor + $gap}] $count $undone]
   }
   puts "vt swap: [dict size $changed] cells changed; cells by threshold voltage [count_vt]"
+
+  # the weaker cells must not break a slew or capacitance limit
+  if {[sta::max_slew_violation_count] > $slew_violations
+      || [sta::max_capacitance_violation_count] > $capacitance_violations} {
+    error "the threshold voltage swap breaks slew or capacitance limits"
+  }
 }
