@@ -17,19 +17,19 @@ dsc_culler,bench_survivors_per_parent,2.066
 dsc_culler,bench_survivors_per_parent_low_survival,1.456
 dsc_culler,bench_workload_window_end_ns,3639.7
 dsc_culler,bench_workload_window_start_ns,799.7
-dsc_culler,cell_area_um2,10245.6
+dsc_culler,cell_area_um2,10093
 dsc_culler,core_area_um2,26589.8
 dsc_culler,die_area_um2,27341.7
 dsc_culler,excepted_endpoints,979
 dsc_culler,exceptions,15
-dsc_culler,hold_slack_ns,0.006423
+dsc_culler,hold_slack_ns,0.005712
 dsc_culler,max_delays_ns,10.909
 dsc_culler,period_ns,0.909
-dsc_culler,power_mw,47.0646
-dsc_culler,setup_slack_ns,0.033497
-dsc_culler,synth_cells,57200
-dsc_culler,timed_endpoints,55790
-dsc_culler,wire_length_um,389428
+dsc_culler,power_mw,30.3649
+dsc_culler,setup_slack_ns,0.033334
+dsc_culler,synth_cells,57363
+dsc_culler,timed_endpoints,55824
+dsc_culler,wire_length_um,383675
 dsc_culler_quad,bench_child_tests_per_lane_cycle,0.966
 dsc_culler_quad,bench_child_tests_per_lane_cycle_low_survival,0.827
 dsc_culler_quad,bench_cycles,3399
@@ -48,16 +48,16 @@ dsc_culler_quad,bench_survivors_per_parent,2.066
 dsc_culler_quad,bench_survivors_per_parent_low_survival,1.516
 dsc_culler_quad,bench_workload_window_end_ns,2059.7
 dsc_culler_quad,bench_workload_window_start_ns,609.7
-dsc_culler_quad,cell_area_um2,12482.1
+dsc_culler_quad,cell_area_um2,12212.4
 dsc_culler_quad,core_area_um2,30403.5
 dsc_culler_quad,die_area_um2,31207
 dsc_culler_quad,excepted_endpoints,979
 dsc_culler_quad,exceptions,15
-dsc_culler_quad,hold_slack_ns,0.005048
+dsc_culler_quad,hold_slack_ns,0.000531
 dsc_culler_quad,max_delays_ns,10.909
 dsc_culler_quad,period_ns,0.909
-dsc_culler_quad,power_mw,53.0172
-dsc_culler_quad,setup_slack_ns,0.033096
-dsc_culler_quad,synth_cells,71552
-dsc_culler_quad,timed_endpoints,64886
-dsc_culler_quad,wire_length_um,474932
+dsc_culler_quad,power_mw,37.2032
+dsc_culler_quad,setup_slack_ns,0.032501
+dsc_culler_quad,synth_cells,71394
+dsc_culler_quad,timed_endpoints,64920
+dsc_culler_quad,wire_length_um,474789
