@@ -135,8 +135,9 @@ pitch, each bump at the nearest crossing of its rail's M9 and M8 straps
 worst where a lattice column falls just east of the die and a row just north
 of it, which leaves a register file at the east edge 55 µm from the nearest
 bump. The sign-off configuration feeds each rail at that worst phase, where
-the drop is 2.86% on VDD and 2.95% on VSS against the 3% limit, at 47.1 mW
-(release 1.2 sign-off, ``runs/24_release.rst``).
+the drop is 1.49% on VDD and 1.53% on VSS against the 3% limit, at 30.4 mW
+(release 1.3 sign-off, ``runs/27_release.rst``). That phase was found with
+release 1.2's power, 47.1 mW, and the phases were not searched again.
 
 The block held 3% per rail at every phase of the 50 µm lattice that was
 solved, 87 for VDD and 92 for VSS, each bump on one point of its rail's M9
@@ -149,10 +150,10 @@ Clocks and timing views
 -----------------------
 
 ``clk_core`` enters at the middle of the south edge. Its tree reaches the
-registers 227 to 248 ps after the pin at SS (mean 234 ps) and 135 to 152 ps at
-FF (mean 142 ps), with 21.3 and 17.0 ps of skew, macros included, as
-``make clock-report`` read them in the release 1.2 sign-off
-(``runs/24_release.rst``). The timing views give these delays as the clock
+registers 243 to 262 ps after the pin at SS (mean 251 ps) and 140 to 159 ps at
+FF (mean 149 ps), with 18.6 and 18.7 ps of skew, macros included, as
+``make clock-report`` read them in the release 1.3 sign-off
+(``runs/27_release.rst``). The timing views give these delays as the clock
 tree path of ``clk_core``, and the parent balances its tree with them, because
 the port budgets are referred to the clock at the neighbouring blocks'
 registers, which must arrive with the block's mean register arrival. In func
@@ -206,16 +207,16 @@ Under the parent constraints in ``tests/cases/views/parent.sdc`` (func) and
 ``tests/cases/views/parent_shift.sdc`` (shift), ``make view-check`` compares
 the worst setup and hold slack of each port group in each view with the flat
 block, and fails if a view reads more than 1 ps optimistic or 10 ps
-pessimistic. Every view reads between 0.2 and 4.5 ps pessimistic in the
-release 1.2 sign-off (``runs/24_release.rst``).
+pessimistic. Every view reads between 0.2 and 3.5 ps pessimistic in the
+release 1.3 sign-off (``runs/27_release.rst``).
 
 Hold at the block's pins
 ------------------------
 
 The block meets hold with a minimum external delay of 0 at every port. At
-sign-off its least hold slack beyond the 8 ps uncertainty is 6.4 ps at FF and
-13.6 ps at SS, over all paths, ports included (release 1.2 sign-off,
-``runs/24_release.rst``). The timing views read hold at the ports no better
+sign-off its least hold slack beyond the 8 ps uncertainty is 5.7 ps at FF and
+23.9 ps at SS, over all paths, ports included (release 1.3 sign-off,
+``runs/27_release.rst``). The timing views read hold at the ports no better
 than the flat block does, so the parent needs no margin of its own for the
 block. The parent must keep its minimum delays into the block at 0 or more
 against the block's mean clock arrival, and check hold at the block's pins at
@@ -268,26 +269,16 @@ gate together.
      - Clock
      - Flops
      - Output
-   * - 0
-     - ``scan_in[0]``, ``scan_out[0]``
-     - ``clk_core``
-     - 1,919
-     - inverted
-   * - 1, 2
-     - ``scan_in[1]`` to ``[2]``, ``scan_out[1]`` to ``[2]``
+   * - 0, 1, 3, 5
+     - ``scan_in`` and ``scan_out`` bits of the chain's number
      - ``clk_core``
      - 1,920
      - as shifted in
-   * - 3
-     - ``scan_in[3]``, ``scan_out[3]``
+   * - 2, 4, 6
+     - ``scan_in`` and ``scan_out`` bits of the chain's number
      - ``clk_core``
-     - 1,919
+     - 1,921
      - inverted
-   * - 4, 5, 6
-     - ``scan_in[4]`` to ``[6]``, ``scan_out[4]`` to ``[6]``
-     - ``clk_core``
-     - 1,920
-     - as shifted in
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_apb``
@@ -295,8 +286,8 @@ gate together.
      - inverted
 
 The lengths and polarities are those of the final netlist, as read by ``make
-scan-shift`` and shown by its shift simulation in the release 1.2 sign-off
-(``runs/24_release.rst``). The test pattern generator must read them from the
+scan-shift`` and shown by its shift simulation in the release 1.3 sign-off
+(``runs/27_release.rst``). The test pattern generator must read them from the
 netlist of each release, since a new layout restitches the chains.
 
 Estimates
@@ -308,7 +299,11 @@ the macros' pins and on the paths from their outputs (with a 10% derate on the
 macros' own delays at every corner), and the power and static IR drop, which
 take the macros' power from the specification's figures (3 mW for each pyramid
 and ray buffer macro, 1.5 mW for each queue register file) rather than from a
-model.
+model. The macro views add 1.345 pJ for each edge at a macro clock pin whether
+or not the macro is enabled, and each macro clock is gated for that reason
+(``runs/26_power_recovery.rst``). With memories whose views charge an idle
+edge less, the gates save less than here, where they take the macros' power
+from 33.4 to 17.8 mW at two lanes.
 
 Four-lane configuration
 -----------------------
@@ -367,20 +362,22 @@ the east 178.5 µm of the core, and the east 81 µm have extra M5 straps
 (``doc/specification.rst``, Power grid). Four bump columns cover the wider
 die, so the east bumps feed the whole east side. The worst phase of the
 assumed 50 µm lattice is an offset of 37, 27 µm for VDD and 12, 0.5 µm for
-VSS, where the drop is 2.61% and 2.73% at 53.0 mW in the release 1.2
-sign-off (``runs/24_release.rst``). The parent must run the block's IR
+VSS, where the drop is 1.48% and 1.56% at 37.2 mW in the release 1.3
+sign-off (``runs/27_release.rst``). The parent must run the block's IR
 analysis again with its bump map, as for the two-lane block.
 
-``clk_core`` reaches the registers 234 to 262 ps after the pin at SS (mean
-247 ps) and 135 to 160 ps at FF (mean 147 ps), with 27.7 and 24.8 ps of
+``clk_core`` reaches the registers 253 to 286 ps after the pin at SS (mean
+267 ps) and 147 to 178 ps at FF (mean 160 ps), with 33.8 and 30.3 ps of
 skew, macros included. The parent balances its tree with these delays, which
 the timing views carry. Under the parent constraints of ``make view-check``
-every view reads between 0.2 and 4.3 ps pessimistic against the flat block.
+every view reads between 0.2 and 8.2 ps pessimistic against the flat block.
 Hold is met with a minimum external delay of 0 at every port, and the least
-hold slack beyond the 8 ps uncertainty is 5.0 ps at FF and 22.8 ps at SS.
-These figures, and the scan chain lengths below, come from the release 1.2
-sign-off (``runs/24_release.rst``).
+hold slack beyond the 8 ps uncertainty is 0.5 ps at FF and 22.5 ps at SS, on
+an input port path, so the parent must not bring its minimum delays into
+this block below 0. These figures, and the scan chain lengths below, come
+from the release 1.3 sign-off (``runs/27_release.rst``).
 
-The scan chains are eight, as in the two-lane block, with seven of 2,243 or
-2,244 flops on ``clk_core`` and one of 65 on ``clk_apb``. Their order and
+The scan chains are eight, as in the two-lane block, with seven of 2,244 or
+2,245 flops on ``clk_core`` (the chains of 2,245 invert) and one of 65 on
+``clk_apb``. Their order and
 polarities are those of the derivative's final netlist.
