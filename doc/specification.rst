@@ -1073,7 +1073,10 @@ to balance with the traversal and intersection blocks, and its skew at most
 80 ps, at both corners and over every sink including the macro clock pins. The
 design targets are 300 ps and 50 ps. The broadcast and stall trees must fit in
 their cycle without help from skew. SLVT cells may be at most 32% of all
-cells, and LVT is unrestricted.
+cells, and LVT is unrestricted. A data cell whose paths keep 50 ps of setup
+slack at SS on the placement's estimates takes RVT (or LVT, from SLVT) before
+hold repair, which pads paths with RVT buffers. Clock tree cells, clock gates
+and cells that no timed path passes keep their threshold voltage.
 
 Two project scripts report the insertion delay and skew at both corners
 against these limits, and list every stall-to-enable path of every stage with
