@@ -287,20 +287,68 @@ wiring. A dash is a figure that the stage reached does not give.
      - -
      - 0
      - 12,482.1
+   * - `26_power_recovery <26_power_recovery.rst>`_
+     - 2891bfa
+     - 2
+     - GDS, sign-off with record: SIGNOFF FAIL (electrical)
+     - 63,027
+     - +34.5
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 10,094.7
+   * - `26_power_recovery <26_power_recovery.rst>`_
+     - 2891bfa
+     - 4
+     - GDS, sign-off with record: SIGNOFF PASS
+     - 77,735
+     - +32.8
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 12,209.9
+   * - `27_release <27_release.rst>`_
+     - b5cd18e
+     - 2
+     - GDS, sign-off with record: SIGNOFF PASS
+     - 63,030
+     - +33.3
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 10,093.0
+   * - `27_release <27_release.rst>`_
+     - b5cd18e
+     - 4
+     - GDS, sign-off with record: SIGNOFF PASS
+     - 77,783
+     - +32.5
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0
+     - 12,212.4
 
-``signoff.csv`` holds the main figures of 15_closing_signoff for
-``dsc_culler`` and of 19_four_lane_signoff for ``dsc_culler_quad``, written by
-the sign-off command with ``--record``. Their bench figures were written again
-with ``--only bench --record`` for the testbench of 22_release_testbench,
-which added the schedule run's figure and left the others unchanged.
+``signoff.csv`` holds the main figures of the record run of 27_release for
+both blocks, written by the sign-off command with ``--record``. Before
+release 1.3 it held those of 15_closing_signoff for ``dsc_culler`` and of
+19_four_lane_signoff for ``dsc_culler_quad``, whose bench figures were written
+again with ``--only bench --record`` for the testbench of
+22_release_testbench.
 
-22_release_testbench (the testbench and its mutant draws) ran no layout, and
+22_release_testbench (the testbench and its mutant draws) and
+25_power_breakdown (release 1.2's power by class and unit) ran no layout, and
 23_content_builds (rebuilds by content) rebuilt the released layouts
-unchanged, so neither has a row.
+unchanged, so none of them has a row. The trial layouts of
+26_power_recovery were judged with ``signoff run --only power,ir,slack`` and
+have rows in its own table, not here.
 
 ``placement.png`` is the placed design of 02_placement (cells grey, macros
 hatched), from ``make runs/placement.png``. ``layout.png`` is the routed
-layout of 15_closing_signoff without the M8 and M9 mesh, from
-``make runs/layout.png``, and ``layout_dsc_culler_quad.png`` that of
-19_four_lane_signoff, from
+layout of 27_release without the M8 and M9 mesh, from
+``make runs/layout.png``, and ``layout_dsc_culler_quad.png`` that of the
+four-lane block in the same run, from
 ``make BLOCK=dsc_culler_quad runs/layout_dsc_culler_quad.png``.
