@@ -67,7 +67,8 @@ DEFs equal the record run's byte for byte:
 
 ``signoff run --release --seed 2``, a second draw of mutants and sampled
 points, ran on the record run's build of the same layouts: SIGNOFF PASS for
-``dsc_culler`` with 27 of 30 and 20 of 20. SEED2QUAD
+``dsc_culler`` with 27 of 30 and 20 of 20, and for ``dsc_culler_quad`` with
+27 of 30 and 20 of 20. The survivors are those of release 1.2's second draw.
 
 CI (``.ci/run`` with an empty HOME, in a fresh clone of c674702) passed 17
 steps and failed none in 818 s.
