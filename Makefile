@@ -63,6 +63,7 @@ include tools/equivalence.mk
 include tools/scan.mk
 include tools/reset.mk
 include scripts/release_equivalence.mk
+include eco/eco.mk
 
 .PHONY: synth counts floorplan pdn place report image early clean-flow
 .DELETE_ON_ERROR:
