@@ -354,6 +354,7 @@ Registers
 =========
 
 Registers are 32 bits wide. Unlisted bits read as 0 and are ignored on write.
+The two revisions of the block differ only in ``ID`` and ``CONTROL[1]``.
 
 .. list-table::
    :header-rows: 1
@@ -367,8 +368,8 @@ Registers are 32 bits wide. Unlisted bits read as 0 and are ignored on write.
    * - 0x000
      - ``ID``
      - RO
-     - 0x44534301
-     -
+     - 0x44534301 (revision 1), 0x44534302 (revision 2)
+     - [7:0] revision
    * - 0x004
      - ``PARAMS``
      - RO
@@ -384,7 +385,9 @@ Registers are 32 bits wide. Unlisted bits read as 0 and are ignored on write.
      - ``CONTROL``
      - RW
      - 0
-     - [0] ``ACCEPT_ALL``, sampled per job at admission
+     - [0] ``ACCEPT_ALL``, sampled per job at admission. [1]
+       ``FREEZE_COUNTERS`` (revision 2), every counter holds while it is 1.
+       In revision 1, [1] reads as 0 and is ignored on write.
    * - 0x010
      - ``STATUS``
      - RO
@@ -449,6 +452,10 @@ is 1 while a configuration write or the resend after a reset is in progress.
 Counters are read-only, 32 bits wide, wrap, live on ``clk_core`` and clear on a
 core reset. A counter read returns a snapshot taken by a request and
 acknowledge handshake, and ``apb_pready`` stays low until the value has arrived.
+In revision 2 no counter changes while ``FREEZE_COUNTERS`` is in force, and the
+events of that time are never counted. The specification gives the freeze's
+timing and its windows around each reset (``specification.rst``, Counter
+freeze).
 Reads of the other registers and of unmapped addresses complete without wait
 states, and an unmapped address reads as 0.
 
@@ -459,7 +466,8 @@ The following accesses complete with ``apb_pslverr`` and have no effect:
 
 A write to ``STALL_THRESHOLD`` or ``CONTROL`` updates the APB-side copy and then
 transfers the whole configuration to the core. The write completes when the
-core has acknowledged the transfer.
+core has acknowledged the transfer, so a new ``FREEZE_COUNTERS`` value is in
+force by then.
 
 Resets
 ======
@@ -482,15 +490,19 @@ for which the specification gives the derivation.
        ``rst_core_n`` rises. The APB port keeps working.
      - Counters clear. ``STATUS[0]`` reads 1. ``STALL_THRESHOLD`` and
        ``CONTROL`` keep their APB-side values and are resent to the core
-       after the release, and no root is admitted before they arrive.
+       after the release, and no root is admitted before they arrive. The
+       counters count from the release until the resend arrives, even while
+       ``CONTROL[1]`` reads 1.
    * - ``rst_apb_n`` alone
      - ``apb_pready`` is low from the assertion until the release has been
        synchronized. The stream ports keep working.
      - ``STALL_THRESHOLD`` and ``CONTROL`` return to 112 and 0 and are resent
-       to the core after the release. Counters keep counting.
+       to the core after the release. Counters keep counting, and counters
+       that were frozen stay frozen until the resend arrives.
    * - Both
      - As for each reset alone.
      - As for each reset alone, with one resend after the later release.
+       The freeze ends with the core reset.
 
 An access offered in the first cycle after a reset ends waits until the port
 is out of reset, and then completes normally. After an APB reset, register
@@ -540,6 +552,15 @@ Requests that meet
    * - Counter read while the counter counts
      - The value is the snapshot at the ``clk_core`` edge at which the core
        side captures the request. Later events are not included.
+   * - Counter read after a write that sets ``FREEZE_COUNTERS``
+     - The snapshot is taken after the freeze is in force, and every read
+       returns the same value until the freeze is cleared or the core is
+       reset.
+   * - Configuration write while a transfer is in progress
+     - The write waits with ``apb_pready`` low until the transfer's
+       handshake is idle, and then makes its own transfer. No write is lost,
+       and the core keeps its earlier ``FREEZE_COUNTERS`` until the write's
+       own transfer arrives.
    * - Configuration write while the core is in reset
      - The write completes at once into the APB-side copy without error. The
        value reaches the core with the resend after the core's synchronized

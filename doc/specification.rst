@@ -17,6 +17,11 @@ cycle. At two lanes a parent is issued every other cycle and each lane tests two
 children in turn. Three lanes are not supported, because four children do not
 divide over three lanes.
 
+The block is built in two revisions on the same base layers. Revision 2 is a
+metal-only change of revision 1 that adds the counter freeze
+(``CONTROL[1]``, see Counter freeze), and ``ID`` reads 0x44534302 in it against
+0x44534301 in revision 1. Everything else in this specification holds for both.
+
 Ports, field layouts, registers and the outcome of requests that meet on one
 resource are specified in ``interface.rst``.
 
@@ -729,6 +734,8 @@ pyramids holds across a core reset.
      - Both effects. The single resend follows the later of the two
        synchronized releases.
 
+In revision 2 the counters around each reset follow Counter freeze below.
+
 The minimum assertion length covers the handshake. A signal that crosses
 between the clocks takes up to four periods of the receiving clock before the
 receiving logic acts on it: up to one period until the next edge, two for the
@@ -740,6 +747,100 @@ crosses back. So each reset must be asserted for at least
 ``4 x 10 ns + 4 x 0.909 ns = 43.6 ns``, which is 44 ns. The same length
 covers the reset's own two synchronizer flops and the core-reset copy seen by
 the APB side.
+
+Counter freeze
+==============
+
+In revision 2, ``CONTROL[1]`` (``FREEZE_COUNTERS``) holds every counter while it
+is in force. It is written like ``ACCEPT_ALL`` and travels to the core in the
+same configuration transfer as ``ACCEPT_ALL`` and the threshold, as bit 8 of
+the transfer's data register. The core keeps its own copy, which masks every
+counter's registered event. The last event counted is one registered at the
+``clk_core`` edge that loads the freeze, and it is counted at the next edge.
+Events registered later are never counted, also not after the freeze is
+cleared. When a freeze is cleared, counting resumes with the events registered
+at the edge after the load.
+
+The APB write completes only after the core's acknowledge has crossed back into
+``clk_apb``, so the freeze is in force and its last increment made when the
+write completes. Counters are read one at a time, each by its own snapshot, so
+a set of counters read under traffic spans many cycles. Software that relates
+several counters (parents per job, candidates per ray) sets
+``FREEZE_COUNTERS`` first, reads them, and then clears it.
+
+Reset windows
+-------------
+
+The core copy clears on a core reset and returns with the resend, and the
+APB-side copy clears on an APB reset at once while the core copy keeps its
+value until the resend. The figures assume ``clk_core`` at 0.909 ns and
+``clk_apb`` at 10 ns, 11 core cycles to an APB cycle. Edges are ``clk_core``
+edges counted from the release of the reset pin, the first edge after the
+release being edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Window
+     - Core copy loads at edge, simulated
+     - Derived range
+     - With a late synchronizer
+   * - ``rst_core_n`` release to the resend
+     - 27 to 37
+     - 27 to 37
+     - up to 50
+   * - ``rst_apb_n`` release to the resend
+     - 25 to 36
+     - 25 to 36
+     - up to 48
+
+The simulated ranges come from RTL simulation of ``dsc_apb`` with an event on
+every counter in every cycle, released at 500 phases between the clocks. Every
+other figure in this section is derived from the RTL. A synchronizer does not
+go metastable in simulation. One that does takes one more period of its own
+clock, which gives the last column.
+
+*Core reset alone.* The counters and the core copy clear with the reset, so the
+counters hold 0 until the release. The release passes the core reset
+synchronizer at edge 2, and the ports open at edge 3. The APB side sees the
+synchronized release through its own two flops at the second ``clk_apb`` edge
+after edge 2 and launches the resend at the third. The request then takes two
+synchronizer flops and the load one more edge. With the first ``clk_apb`` edge
+after edge 2 falling in the k-th core cycle after it (k = 1 to 11), the core
+copy loads at edge 26 + k. The events registered from edge 3 to that edge are
+counted while ``CONTROL[1]`` may read 1. In simulation, with an event in every
+cycle, ``RAYS`` read 2 less than the load edge. Only ``RAYS`` and
+``ERR_FRAMING`` can count in this window, because every other event needs an
+admitted job, which waits for the same resend, or needs 86 fill words, which
+take longer than the window. Once the resend lands the counters hold again,
+with those rays and dropped beats in them. ``STATUS`` reads 0 only after the
+resend's handshake has closed, so software that waits for ``STATUS`` = 0 after
+a core reset finds the freeze in force again.
+
+*APB reset alone.* ``CONTROL`` reads 0 as soon as the port answers, but the core
+copy keeps the freeze through the reset, and events in that time are not
+counted. The APB side leaves reset at the second ``clk_apb`` edge after the
+release and launches the resend at the third, and the core copy loads at the
+third ``clk_core`` edge after that. The counters count from the next edge. If
+the reset interrupted a configuration transfer, the core holds the freeze of
+either the earlier value or the interrupted write until the resend.
+
+*Both resets.* Both copies clear and the single resend carries 0, so the
+counters clear and count from edge 3 of the core release as in revision 1. A
+freeze must be written again.
+
+*Transfers that meet.* A write and a counter read never overlap on APB. A
+counter read that completes after a write that sets the freeze returns a value
+that holds until the freeze is cleared. A configuration write offered while a
+transfer is in progress (the resend, or the closing handshake of an earlier
+write) waits with ``apb_pready`` low and then makes its own transfer, so no
+freeze or unfreeze is lost. The core keeps the earlier value until that
+transfer lands. A write made while the core is in reset completes into the
+APB-side copy, and the core-reset window then applies after the release. A
+counter read in that window ends with ``apb_pslverr`` until ``STATUS[0]``
+clears, and after that returns a snapshot that can still grow until the resend
+lands.
 
 Test
 ====
