@@ -1,7 +1,7 @@
 """Writes an ECO level's design description from its base's.
 
-The RTL, testbench and model paths are moved to the patched copy, and the
-revision-2 tests listed in the tests file are added to the bench's runs.
+The RTL, testbench and model paths are moved to the patched copy, and the runs
+listed in the tests file, if any, are added to the bench's own.
 """
 import json
 import sys
@@ -25,8 +25,6 @@ design["model"] = moved(design["model"])
 
 with open(tests_path) as file:
     tests = [line.strip() for line in file if line.strip() and not line.startswith("#")]
-if not tests:
-    sys.exit(f"{tests_path} lists no test")
 design["bench"]["plusargs"] += tests
 
 json.dump(design, sys.stdout, indent=1)
