@@ -6,7 +6,7 @@ set text [read $channel]
 close $channel
 
 # port list
-if {![regexp -indices "module $top \\((\[^)\]*)\\);" $text -> header]} {
+if {![regexp -indices "module $top *\\((\[^)\]*)\\);" $text -> header]} {
   puts stderr "$source: no module $top"
   exit 1
 }
