@@ -14,6 +14,17 @@ else ifeq ($(BLOCK),dsc_culler_quad)
 LANES := 4
 BUILD_DIR := build/dsc_culler_quad
 export BLOCK_SETTINGS := flow/dsc_culler_quad.tcl
+else ifeq ($(BLOCK),dsc_culler_eco)
+LANES := 2
+BASE_BLOCK := dsc_culler
+BASE_BUILD_DIR := build
+BUILD_DIR := build/dsc_culler_eco
+else ifeq ($(BLOCK),dsc_culler_quad_eco)
+LANES := 4
+BASE_BLOCK := dsc_culler_quad
+BASE_BUILD_DIR := build/dsc_culler_quad
+BUILD_DIR := build/dsc_culler_quad_eco
+export BLOCK_SETTINGS := flow/dsc_culler_quad.tcl
 else
 $(error unknown block $(BLOCK))
 endif
@@ -27,6 +38,15 @@ endif
 
 SYNTH_DIR ?= build/synth/lanes$(LANES)
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+
+# An ECO level reads the patched copy of the RTL, and its reference netlist is the
+# base's synthesized netlist with the same change.
+ifdef BASE_BLOCK
+RTL_FILES := $(patsubst %,build/eco/src/%,$(RTL_FILES))
+BASE_NETLIST := $(NETLIST)
+NETLIST := build/eco/synth/lanes$(LANES)/$(TOP).v
+BASE_FLOW_DIR := $(BASE_BUILD_DIR)/flow
+endif
 FLOW_DIR ?= $(BUILD_DIR)/flow
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 # tools.mk holds the layout tool's thread count and the tree and repair options
@@ -70,7 +90,8 @@ include eco/eco.mk
 
 synth: $(NETLIST)
 
-# design.json, where present, lists the RTL files
+# design.json, where present, lists the RTL files. An ECO level takes its base's netlist.
+ifndef BASE_BLOCK
 $(SYNTH_DIR)/$(TOP).v: $(call sums,$(wildcard design.json) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
 	mkdir -p $(@D)
 	LANES=$(LANES) SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SDC=constraints/func.sdc \
@@ -78,6 +99,7 @@ $(SYNTH_DIR)/$(TOP).v: $(call sums,$(wildcard design.json) $(RTL_FILES) $(CONSTR
 	  /usr/bin/time -f '%e s' -o $(@D)/synth.time $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/cell_counts.txt
+endif
 
 counts:
 	$(MAKE) synth LANES=2
@@ -150,7 +172,9 @@ $(FLOW_DIR)/9_1_eco_shift.odb: $(call sums,$(FLOW_DIR)/9_detail_route.odb flow/e
 $(FLOW_DIR)/9_2_eco_func.odb: $(call sums,$(FLOW_DIR)/9_1_eco_shift.odb flow/eco.tcl $(ROUTE_SETTINGS) $(CONSTRAINTS))
 	$(call eco_stage,func,$(input))
 
-$(FLOW_DIR)/10_final.odb: $(call sums,$(FLOW_DIR)/9_2_eco_func.odb flow/finish.tcl $(ROUTE_SETTINGS))
+FINISH_INPUT := $(if $(BASE_BLOCK),$(FLOW_DIR)/9_metal_eco.odb,$(FLOW_DIR)/9_2_eco_func.odb)
+
+$(FLOW_DIR)/10_final.odb: $(call sums,$(FINISH_INPUT) flow/finish.tcl $(ROUTE_SETTINGS))
 	$(call stage,finish,$(input))
 
 $(FLOW_DIR)/10_final.def: $(FLOW_DIR)/10_final.odb ;
@@ -188,7 +212,8 @@ gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/10_final.spef: $(FLOW_DIR)/reports/final_func.txt ;
 
-# hand-off views, each timing view in a session of its own
+# hand-off views, each timing view in a session of its own. An ECO level's carry the revision.
+VIEW_NAME := $(if $(BASE_BLOCK),$(BASE_BLOCK)_rev2,$(BLOCK))
 VIEWS_DIR ?= $(BUILD_DIR)/views
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 VIEW_INPUTS = INPUT_DB=$(FLOW_DIR)/10_final.odb SPEF=$(FLOW_DIR)/10_final.spef OUTPUT=$@ FLOW_DIR=$(FLOW_DIR)
@@ -199,29 +224,29 @@ define view
 	  || { tail -20 $(@D)/$(1).log; exit 1; }
 endef
 
-$(VIEWS_DIR)/$(BLOCK).lef: $(call sums,$(FLOW_DIR)/10_final.odb flow/views.tcl)
+$(VIEWS_DIR)/$(VIEW_NAME).lef: $(call sums,$(FLOW_DIR)/10_final.odb flow/views.tcl)
 	$(call view,lef)
 
-$(VIEWS_DIR)/$(BLOCK)_ss.lib: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef \
+$(VIEWS_DIR)/$(VIEW_NAME)_ss.lib: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef \
     flow/views.tcl constraints/views.sdc)
 	$(call view,ss)
 
-$(VIEWS_DIR)/$(BLOCK)_ff.lib: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef \
+$(VIEWS_DIR)/$(VIEW_NAME)_ff.lib: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef \
     flow/views.tcl constraints/views.sdc)
 	$(call view,ff)
 
-$(VIEWS_DIR)/$(BLOCK)_shift_ss.lib: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef \
+$(VIEWS_DIR)/$(VIEW_NAME)_shift_ss.lib: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef \
     flow/views.tcl constraints/views_shift.sdc)
 	$(call view,shift_ss)
 
-$(VIEWS_DIR)/$(BLOCK)_shift_ff.lib: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef \
+$(VIEWS_DIR)/$(VIEW_NAME)_shift_ff.lib: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef \
     flow/views.tcl constraints/views_shift.sdc)
 	$(call view,shift_ff)
 
-$(VIEWS_DIR)/$(BLOCK).%.sdc: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl $(CONSTRAINTS))
+$(VIEWS_DIR)/$(VIEW_NAME).%.sdc: $(call sums,$(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef flow/views.tcl $(CONSTRAINTS))
 	$(call view,$*)
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(BLOCK),.lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .func.sdc .shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(VIEW_NAME),.lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .func.sdc .shift.sdc)
 
 .PHONY: views handoff view-check
 views: $(VIEW_FILES)
@@ -230,10 +255,10 @@ handoff: $(VIEW_FILES) $(FLOW_DIR)/final.gds $(FLOW_DIR)/10_final.v $(FLOW_DIR)/
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(VIEW_FILES) $(HANDOFF_DIR)/
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(BLOCK).gds
-	cp $(FLOW_DIR)/10_final.v $(HANDOFF_DIR)/$(BLOCK).v
-	cp $(FLOW_DIR)/10_final.spef $(HANDOFF_DIR)/$(BLOCK).spef
-	cp $(FLOW_DIR)/10_final.odb $(HANDOFF_DIR)/$(BLOCK).odb
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(VIEW_NAME).gds
+	cp $(FLOW_DIR)/10_final.v $(HANDOFF_DIR)/$(VIEW_NAME).v
+	cp $(FLOW_DIR)/10_final.spef $(HANDOFF_DIR)/$(VIEW_NAME).spef
+	cp $(FLOW_DIR)/10_final.odb $(HANDOFF_DIR)/$(VIEW_NAME).odb
 	ls -l $(HANDOFF_DIR)
 
 # Each timing view against the flat block under one parent's constraints of its mode
@@ -258,7 +283,7 @@ view-check: $(VIEW_FILES) $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.spef $(F
 	    tail -20 $$log; failed=1; continue; \
 	  fi; \
 	  log=$(VIEW_CHECK_DIR)/view_$$view.log; \
-	  VIEW=$(VIEWS_DIR)/$(BLOCK)_$$view.lib VIEW_LEF=$(VIEWS_DIR)/$(BLOCK).lef NETLIST=$(FLOW_DIR)/10_final.v \
+	  VIEW=$(VIEWS_DIR)/$(VIEW_NAME)_$$view.lib VIEW_LEF=$(VIEWS_DIR)/$(VIEW_NAME).lef NETLIST=$(FLOW_DIR)/10_final.v \
 	    MODE=$$mode PARENT_SDC=$$sdc WORK=$(VIEW_CHECK_DIR) FLAT=$(VIEW_CHECK_DIR)/flat_$$view.txt \
 	    REPORT=$(VIEW_CHECK_DIR)/view_$$view.txt $(LAYOUT) scripts/view_check_model.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^(ok|FAIL|PASS)' $$log || { tail -20 $$log; failed=1; }; \

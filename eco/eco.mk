@@ -23,3 +23,40 @@ build/eco/dsc_culler_eco.json: design.json eco/design.py eco/bench_tests.txt
 
 build/eco/dsc_culler_quad_eco.json: designs/dsc_culler_quad.json eco/design.py eco/bench_tests.txt
 	python3 eco/design.py $< $(ECO_SOURCE_DIR) eco/bench_tests.txt > $@
+
+build/eco/src/rtl/%.sv: $(ECO_SOURCE_DIR)/applied ;
+
+# An ECO level starts from its base's routed layout, which the base's own make builds.
+ifdef BASE_BLOCK
+ECO_CHANGE := eco/rev2.py eco/eco.py eco/netlist.py
+
+.PHONY: base-final base-synth
+$(BASE_FLOW_DIR)/10_final.odb $(BASE_FLOW_DIR)/10_final.v $(BASE_FLOW_DIR)/10_final.def: base-final ;
+$(BASE_NETLIST): base-synth ;
+
+base-final:
+	$(MAKE) --no-print-directory BLOCK=$(BASE_BLOCK) final
+
+base-synth:
+	$(MAKE) --no-print-directory BLOCK=$(BASE_BLOCK) synth
+
+# the change written into the base's synthesized netlist
+$(NETLIST): $(call sums,$(BASE_NETLIST) $(ECO_CHANGE))
+	mkdir -p $(@D)
+	python3 eco/eco.py patch eco/rev2.py $(input) $@ > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	cat $(@D)/patch.log
+
+# the same change mapped onto the routed base: taps, cells and new nets
+$(FLOW_DIR)/eco_plan.tcl: $(call sums,$(BASE_FLOW_DIR)/10_final.v $(ECO_CHANGE))
+	mkdir -p $(@D)/logs
+	python3 eco/eco.py plan eco/rev2.py $(input) $@ > $(@D)/logs/eco_plan.log 2>&1 \
+	  || { tail -20 $(@D)/logs/eco_plan.log; exit 1; }
+
+$(FLOW_DIR)/9_metal_eco.odb: $(call sums,$(BASE_FLOW_DIR)/10_final.odb $(FLOW_DIR)/eco_plan.tcl flow/metal_eco.tcl \
+    $(ROUTE_SETTINGS))
+	mkdir -p $(FLOW_DIR)/logs
+	ECO_PLAN=$(FLOW_DIR)/eco_plan.tcl INPUT_DB=$(BASE_FLOW_DIR)/10_final.odb OUTPUT=$@ FLOW_DIR=$(FLOW_DIR) \
+	  /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/metal_eco.time \
+	  $(LAYOUT) flow/metal_eco.tcl > $(FLOW_DIR)/logs/metal_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/metal_eco.log; exit 1; }
+endif
