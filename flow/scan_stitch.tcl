@@ -44,6 +44,32 @@ proc clock_gate {net} {
   return [clock_port $net]
 }
 
+# Spare flops come without scan enable, and take it from the nearest flop's branch
+# of the scan_en tree.
+set enable_taps {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {[string match SDFH* [[$inst getMaster] getName]] && [$pin getNet] ne "NULL"} {
+    lappend enable_taps [list {*}[$inst getLocation] [$pin getNet]]
+  }
+}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {![string match spare_* [$inst getName]] || $pin eq "NULL" || [$pin getNet] ne "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach tap $enable_taps {
+    set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set net [lindex $tap 2]
+    }
+  }
+  $pin connect $net
+}
+
 # scan flops by clock
 set flops(clk_core) {}
 set flops(clk_apb) {}
