@@ -1,6 +1,7 @@
 # Threshold voltage by slack. A data cell whose paths keep the floor at ss after the
 # change takes the next higher threshold voltage of the same footprint (SLVT to LVT,
-# LVT to RVT). The cells of the clock trees and the clock gates keep theirs.
+# LVT to RVT). The cells of the clock trees and the clock gates keep theirs, and so
+# do the spare cells, which a later change finds by their masters.
 
 # The kit's fast RVT view of XOR2 and XNOR2 has arcs that its slow view lacks, and
 # a timer with both corners loaded drops them, so those cells stay LVT.
@@ -89,7 +90,7 @@ proc swap_vt_by_slack {floor update} {
     foreach inst [[ord::get_db_block] getInsts] {
       set name [$inst getName]
       set master [[$inst getMaster] getName]
-      if {[dict exists $skip $name] || [dict exists $kept $name]
+      if {[dict exists $skip $name] || [dict exists $kept $name] || [string match spare_* $name]
           || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
         continue
       }
