@@ -11,6 +11,14 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$t
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
+# The tree builder stops on a flop it may not touch, so the spare flops are kept from
+# repair only now, like the rest of their groups since they were placed.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # The clocks are aligned at their ports in shift mode, so the register file's tree
 # is delayed at its root until its mean arrival meets the core tree's.
 set block [ord::get_db_block]
