@@ -127,7 +127,11 @@ $(FLOW_DIR)/3_scan_swap.odb: $(call sums,$(FLOW_DIR)/2_pdn.odb flow/scan_swap.tc
 $(FLOW_DIR)/4_place.odb: $(call sums,$(FLOW_DIR)/3_scan_swap.odb flow/place.tcl $(FLOW_SETTINGS) $(CONSTRAINTS))
 	$(call stage,place,$(input))
 
-$(FLOW_DIR)/5_scan_stitch.odb: $(call sums,$(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS))
+# spare cell groups, fixed before the scan stitch and the tree take them in
+$(FLOW_DIR)/4_1_spares.odb: $(call sums,$(FLOW_DIR)/4_place.odb flow/spares.tcl $(FLOW_SETTINGS))
+	$(call stage,spares,$(input))
+
+$(FLOW_DIR)/5_scan_stitch.odb: $(call sums,$(FLOW_DIR)/4_1_spares.odb flow/scan_stitch.tcl $(FLOW_SETTINGS))
 	$(call stage,scan_stitch,$(input))
 
 $(FLOW_DIR)/6_detail_place.odb: $(call sums,$(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_SETTINGS))
