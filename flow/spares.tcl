@@ -339,18 +339,17 @@ for {set j 0} {$j < $apb_rows} {incr j} {
 set cluster_groups [expr {$groups - $grid_groups}]
 
 # Gaps: the grid leaves the rows beside the macros, and the pin keep-outs where hold
-# buffers land, farther from a group than the grid's half diagonal. The rows are
-# sampled about 1 um apart, and while a point lies beyond spare_reach, the farthest
-# one gets a group at the nearest place outside the keep-outs.
-set spare_reach 18.0
+# buffers land, farther from a group than the grid's half diagonal. Each row is
+# sampled every 0.5 um along its middle, where the cell centres lie, and while a
+# point lies beyond spare_reach, the farthest one gets a group at the nearest place
+# outside the keep-outs. No cell centre is then more than 0.25 um farther out than
+# the points.
+set spare_reach 17.5
 set reach_limit [expr {round($spare_reach * $dbu)}]
-set point_step [expr {round(1.0 * $dbu)}]
+set point_step [expr {round(0.5 * $dbu)}]
 set points {}
 foreach bottom [dict keys $rows] {
   set y [expr {$bottom + $row_height / 2}]
-  if {($y - [$core yMin]) % $point_step >= $row_height} {
-    continue
-  }
   foreach segment [dict get $rows $bottom] {
     lassign $segment left right
     for {set x [expr {$left + $point_step / 2}]} {$x < $right} {incr x $point_step} {
