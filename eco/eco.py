@@ -119,8 +119,19 @@ def build(change_path, netlist_path):
     for name, clock, next_state, qn in change.FLOPS:
         cells_out.append({"name": name, "kind": "flop", "clock": clock,
                           "inputs": [("D", reference(next_state))], "output": ("QN", qn)})
+    def available(signal):
+        inverted = signal.startswith("~")
+        name = signal.lstrip("~")
+        if name in new_nets:
+            return not inverted
+        return name in found and bool(found[name][1 if inverted else 0])
+
     for name, kind, inputs, output in change.GATES:
         pins, out_pin = PINS[kind]
+        # a list of alternatives: the first whose taps all exist as they are wanted
+        if isinstance(inputs[0], list):
+            choices = [choice for choice in inputs if all(available(signal) for signal in choice)]
+            inputs = choices[0] if choices else inputs[0]
         if len(pins) != len(inputs):
             raise SystemExit(f"{name}: {kind} takes {len(pins)} inputs")
         cells_out.append({"name": name, "kind": kind,

@@ -45,6 +45,7 @@ def taps(s):
         "reset_apb": none(reset_apb_n),
         "reset_core": none(reset_core_n),
         "write_allowed": write_allowed,
+        "accept_write": write_allowed & hit_config,
         "hit_control": hit_control,
         "launch": core_active & handshake_idle & (stale | (write_allowed & hit_config)),
         "pwdata_1": p("apb_pwdata[1]"),
@@ -67,10 +68,12 @@ FLOPS = [
     ("u_apb.u_config.freeze_counters", "clk_core", "freeze_core_next", "freeze_core_n"),
 ]
 
-# new gates: name, kind, inputs in pin order, output net
+# new gates: name, kind, inputs in pin order (or a list of alternatives, the first
+# whose taps all exist taken), output net
 GATES = [
     # CONTROL[1], written like ACCEPT_ALL
-    ("control_write_n", "nand2", ["write_allowed", "hit_control"], "control_write_n"),
+    ("control_write_n", "nand2", [["write_allowed", "hit_control"], ["accept_write", "hit_control"]],
+     "control_write_n"),
     ("control_write", "inv", ["control_write_n"], "control_write"),
     ("freeze_apb", "inv", ["freeze_apb_n"], "freeze_apb"),
     ("freeze_apb_mux", "aoi22", ["control_write", "pwdata_1", "control_write_n", "freeze_apb"], "freeze_apb_mux_n"),

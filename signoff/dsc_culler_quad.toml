@@ -118,8 +118,12 @@ committed = "views/dsc_culler_quad.lef"
 built = "build/dsc_culler_quad/views/dsc_culler_quad.lef"
 
 [[rebuilt]]
-committed = "views/dsc_culler_quad_*.lib"
-built = "build/dsc_culler_quad/views/dsc_culler_quad_*.lib"
+committed = "views/dsc_culler_quad_[fs][fs].lib"
+built = "build/dsc_culler_quad/views/dsc_culler_quad_[fs][fs].lib"
+
+[[rebuilt]]
+committed = "views/dsc_culler_quad_shift_*.lib"
+built = "build/dsc_culler_quad/views/dsc_culler_quad_shift_*.lib"
 
 # the project's own timing scripts, each failed once on the final layout
 [[fault]]

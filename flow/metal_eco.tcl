@@ -1,0 +1,313 @@
+source flow/route_settings.tcl
+
+read_db $::env(INPUT_DB)
+source $::env(ECO_PLAN)
+set eco_bottom_layer M1
+set eco_top_layer M4
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "no net $name"
+  }
+  return $net
+}
+
+proc find_instance {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [center [$iterm getInst]]
+  }
+  return $points
+}
+
+# the clock port behind a clock pin, through the tree's buffers and gates
+proc clock_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set next "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+        set next [$input getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK}} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# spare cells by kind, from their masters
+set kind_patterns {nand2 NAND2* nor2 NOR2* inv INV* aoi22 AOI22* oai22 OAI22* flop SDFH*}
+set spares {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  foreach {kind pattern} $kind_patterns {
+    if {[string match $pattern $master]} {
+      set key $kind
+      if {$kind eq "flop"} {
+        set key "flop [clock_of [$inst findITerm CLK]]"
+      }
+      dict lappend spares $key $inst
+    }
+  }
+}
+dict for {key insts} $spares {
+  puts "spares $key: [llength $insts]"
+}
+
+# anchors: where the taps with one net and the rewired registers lie
+set new_nets {}
+foreach cell $eco_cells {
+  lassign $cell name kind clock inputs output
+  dict set new_nets [lindex $output 1] $name
+}
+set anchor_points {}
+foreach rewire $eco_rewire {
+  lassign $rewire register pin net
+  dict lappend anchor_points $net [center [find_instance $register]]
+}
+foreach cell $eco_cells {
+  lassign $cell name kind clock inputs output
+  set points {}
+  foreach input $inputs {
+    lassign $input pin source nets
+    if {$source eq "taps" && [llength $nets] == 1} {
+      lappend points {*}[net_points [find_net [lindex $nets 0]]]
+    }
+  }
+  if {[dict exists $anchor_points [lindex $output 1]]} {
+    lappend points {*}[dict get $anchor_points [lindex $output 1]]
+  }
+  dict set cell_points $name $points
+}
+
+# cells with no anchor of their own take their neighbours' through the new nets
+proc mean {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach cell $eco_cells {
+    lassign $cell name kind clock inputs output
+    if {[llength [dict get $cell_points $name]] > 0} {
+      continue
+    }
+    set points {}
+    foreach other $eco_cells {
+      lassign $other other_name other_kind other_clock other_inputs other_output
+      set linked [expr {[lindex $other_output 1] in [lmap input $inputs {lindex $input 2}]}]
+      foreach input $other_inputs {
+        if {[lindex $input 1] eq "new" && [lindex $input 2] eq [lindex $output 1]} {
+          set linked 1
+        }
+      }
+      if {$linked && [llength [dict get $cell_points $other_name]] > 0} {
+        lappend points [mean [dict get $cell_points $other_name]]
+      }
+    }
+    if {[llength $points] > 0} {
+      dict set cell_points $name $points
+    }
+  }
+}
+
+# each cell on the free spare of its kind nearest its anchor
+set used {}
+set placed {}
+foreach cell $eco_cells {
+  lassign $cell name kind clock inputs output
+  set key [expr {$kind eq "flop" ? "flop $clock" : $kind}]
+  if {![dict exists $spares $key]} {
+    error "no spare cell of kind $key"
+  }
+  set points [dict get $cell_points $name]
+  if {[llength $points] == 0} {
+    error "no anchor for $name"
+  }
+  set anchor [mean $points]
+  set best "NULL"
+  foreach inst [dict get $spares $key] {
+    if {[dict exists $used [$inst getName]]} {
+      continue
+    }
+    set far [distance $anchor [center $inst]]
+    if {$best eq "NULL" || $far < $best_distance} {
+      set best $inst
+      set best_distance $far
+    }
+  }
+  if {$best eq "NULL"} {
+    error "spare cells of kind $key run out at $name"
+  }
+  dict set used [$best getName] 1
+  dict set placed $name $best
+  puts [format "eco %-24s %-6s %s, %.1f um from its anchor" $name $kind [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# taps with several nets: the one nearest the spare, a port's own net last
+proc pick_tap {nets inst} {
+  set best ""
+  foreach name $nets {
+    set net [find_net $name]
+    set far 1e12
+    foreach point [net_points $net] {
+      set far [expr {min($far, [distance $point [center $inst]])}]
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set far [expr {$far + 1e9}]
+    }
+    if {$best eq "" || $far < $best_distance} {
+      set best $net
+      set best_distance $far
+    }
+  }
+  return $best
+}
+
+# connections
+set changed {}
+proc touch {net how} {
+  upvar changed changed
+  if {$net ne "NULL"} {
+    dict set changed [$net getName] $how $net
+  }
+}
+
+proc new_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet eco_$name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block eco_$name]
+  }
+  return $net
+}
+
+proc reconnect {iterm net} {
+  upvar changed changed
+  [$iterm getInst] setDoNotTouch false
+  if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch false
+  }
+  touch [$iterm getNet] lost
+  $iterm disconnect
+  $iterm connect $net
+  touch $net gained
+}
+
+# The change is routed below M5, so that the layers above keep their wires. The
+# global router gets no room there for the nets that it reroutes.
+set_routing_layers -signal $eco_bottom_layer-$eco_top_layer
+
+# a spare put to use is logic from here on, so it loses the protection of the unused
+global_route -start_incremental
+foreach cell $eco_cells {
+  lassign $cell name kind clock inputs output
+  set inst [dict get $placed $name]
+  foreach input $inputs {
+    lassign $input pin source nets
+    if {$source eq "new"} {
+      set net [new_net $nets]
+    } else {
+      set net [pick_tap $nets $inst]
+    }
+    reconnect [$inst findITerm $pin] $net
+  }
+  reconnect [$inst findITerm [lindex $output 0]] [new_net [lindex $output 1]]
+}
+foreach rewire $eco_rewire {
+  lassign $rewire register pin net
+  reconnect [[find_instance $register] findITerm $pin] [new_net $net]
+}
+
+# A net that lost a pin loses its wire, which would still touch that pin. A net that
+# only gained pins keeps its wire, and the router joins the new pins to it.
+set rerouted 0
+set extended 0
+dict for {name ways} $changed {
+  if {[dict exists $ways lost]} {
+    set net [dict get $ways lost]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  } else {
+    incr extended
+  }
+}
+puts "nets rerouted $rerouted, nets extended $extended"
+global_route -end_incremental
+set_routing_layers -signal $signal_layers
+
+lassign [split $signal_layers -] bottom_layer top_layer
+set drc_report $::env(FLOW_DIR)/reports/metal_eco_drc.rpt
+file mkdir [file dirname $drc_report]
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+set report [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "router violations $violations"
+if {$violations > 0} {
+  error "$violations violations left after routing the change, listed in $drc_report"
+}
+
+global_connect
+check_placement
+write_db $::env(OUTPUT)

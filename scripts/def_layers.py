@@ -1,0 +1,82 @@
+"""Which routing layers an ECO changed: nets whose wiring differs, by layer.
+
+    def_layers.py BASE.def ECO.def
+
+Each net's wiring is split into segments by the layer that each starts on, a via
+counting with the segment that it ends. A layer is changed where a net's segments
+on it differ between the two DEFs. Special nets are compared the same way.
+Exits 1 if a DEF has no NETS section or a net's wiring can't be read.
+"""
+import re
+import sys
+from collections import defaultdict
+
+
+def wiring(path):
+    """net -> layer -> sorted segment texts, for NETS and SPECIALNETS."""
+    nets = {}
+    section = None
+    current = None
+    text = []
+    found = set()
+    with open(path) as file:
+        for line in file:
+            stripped = line.strip()
+            if stripped.startswith(("NETS ", "SPECIALNETS ")):
+                section = stripped.split()[0]
+                found.add(section)
+                continue
+            if stripped.startswith("END ") and stripped.split()[1] in ("NETS", "SPECIALNETS"):
+                section = None
+                continue
+            if section is None:
+                continue
+            if stripped.startswith("- "):
+                current = (section, stripped.split()[1])
+                text = [stripped]
+            else:
+                text.append(stripped)
+            if stripped.endswith(";"):
+                nets[current] = split(" ".join(text), current)
+    if "NETS" not in found:
+        raise SystemExit(f"{path}: no NETS section")
+    return nets
+
+
+def split(text, net):
+    layers = defaultdict(list)
+    parts = re.split(r"\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)\s+|\bNEW\s+", text)
+    for part in parts[1:]:
+        tokens = part.split()
+        if not tokens:
+            raise SystemExit(f"unreadable wiring of {net[1]}")
+        layer = tokens[0]
+        segment = " ".join(token for token in tokens if not token.startswith("+") and token != ";")
+        segment = re.sub(r"\s*\+ (USE|SHAPE|SOURCE|WEIGHT|PROPERTY).*", "", segment)
+        layers[layer].append(segment)
+    return {layer: sorted(segments) for layer, segments in layers.items()}
+
+
+def main():
+    if len(sys.argv) != 3:
+        raise SystemExit(__doc__)
+    base = wiring(sys.argv[1])
+    eco = wiring(sys.argv[2])
+    changed = defaultdict(set)
+    for net in set(base) | set(eco):
+        before = base.get(net, {})
+        after = eco.get(net, {})
+        for layer in set(before) | set(after):
+            if before.get(layer) != after.get(layer):
+                changed[layer].add(net)
+    rerouted = set().union(*changed.values()) if changed else set()
+    print(f"nets with changed wiring: {len(rerouted)}")
+    for layer in sorted(changed, key=lambda name: (re.sub(r"\d", "", name), int(re.sub(r"\D", "", name) or 0))):
+        special = sum(1 for section, _ in changed[layer] if section == "SPECIALNETS")
+        print(f"  {layer}: {len(changed[layer])} nets ({special} special)")
+    if not changed:
+        print("  no layer changed")
+
+
+if __name__ == "__main__":
+    main()
