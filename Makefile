@@ -395,6 +395,55 @@ check-floorplan-selftest: $(FLOW_DIR)/6_detail_place.def $(FLOW_DIR)/3_scan_swap
 	$(FLOORPLAN_CHECK_INPUTS) CHECK_COMMAND="$(FLOORPLAN_CHECK_TOOL)" SELFTEST_DIR=$(BUILD_DIR)/check_floorplan_selftest \
 	  tclsh scripts/check_floorplan_selftest.tcl
 
+# Spare groups by kind and clock, and the largest distance from a logic cell to the
+# nearest group, on the placed design unless SPARE_INPUT names another DEF or database.
+# Each self-test case edits the placed DEF or tightens the bound, and must fail with
+# the line in its file expected.
+.PHONY: spare-distance spare-distance-selftest
+SPARE_INPUT ?= $(FLOW_DIR)/6_detail_place.def
+SPARE_BOUND ?= 18
+SPARE_CHECK := FLOW_SETTINGS=flow/settings.tcl $(LAYOUT) scripts/spare_distance.tcl
+SPARE_CASES := $(patsubst %/expected,%,$(sort $(wildcard tests/cases/spares/*/expected)))
+SPARE_SELFTEST_DIR ?= $(BUILD_DIR)/spare_distance_selftest
+
+spare-distance: $(SPARE_INPUT) scripts/spare_distance.tcl $(FLOW_SETTINGS)
+	mkdir -p $(FLOW_DIR)/logs
+	@INPUT=$< BOUND=$(SPARE_BOUND) $(SPARE_CHECK) > $(FLOW_DIR)/logs/spare_distance.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|spare|distance|  )' $(FLOW_DIR)/logs/spare_distance.log || tail -20 $(FLOW_DIR)/logs/spare_distance.log; \
+	exit $$status
+
+spare-distance-selftest: $(FLOW_DIR)/6_detail_place.def scripts/spare_distance.tcl $(FLOW_SETTINGS) \
+    $(wildcard tests/cases/spares/*/*)
+	@rm -rf $(SPARE_SELFTEST_DIR); mkdir -p $(SPARE_SELFTEST_DIR); \
+	[ -n "$(SPARE_CASES)" ] || { echo "FAIL no cases in tests/cases/spares"; exit 1; }; \
+	if ! INPUT=$< BOUND=$(SPARE_BOUND) $(SPARE_CHECK) > $(SPARE_SELFTEST_DIR)/unedited.log 2>&1; then \
+	  echo "FAIL the unedited $< fails, see $(SPARE_SELFTEST_DIR)/unedited.log"; exit 1; \
+	fi; \
+	failed=0; \
+	for case in $(SPARE_CASES); do \
+	  name=$$(basename $$case); \
+	  input=$<; \
+	  bound=$(SPARE_BOUND); \
+	  if [ -f $$case/edit.tcl ]; then \
+	    input=$(SPARE_SELFTEST_DIR)/$$name.def; \
+	    tclsh $$case/edit.tcl $< $$input > $(SPARE_SELFTEST_DIR)/$$name.edit.log 2>&1 \
+	      || { echo "FAIL $$name: the edit does not apply"; tail -3 $(SPARE_SELFTEST_DIR)/$$name.edit.log; failed=1; continue; }; \
+	  fi; \
+	  [ -f $$case/bound ] && bound=$$(cat $$case/bound); \
+	  INPUT=$$input BOUND=$$bound $(SPARE_CHECK) > $(SPARE_SELFTEST_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  expected=$$(cat $$case/expected); \
+	  if [ $$status -ne 0 ] && grep -qE -- "$$expected" $(SPARE_SELFTEST_DIR)/$$name.log; then \
+	    echo "pass $$name: $$(grep -m 1 -E -- "$$expected" $(SPARE_SELFTEST_DIR)/$$name.log)"; \
+	  else \
+	    echo "FAIL $$name: expected $$expected, got exit $$status:"; \
+	    tail -3 $(SPARE_SELFTEST_DIR)/$$name.log; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 .PHONY: clock-report stall-paths
 
 TIMING_INPUT ?= $(FLOW_DIR)/10_final.odb
