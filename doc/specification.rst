@@ -1088,6 +1088,117 @@ offset by half a pitch, which gives ten bumps a rail over the block. Each bump
 feeds the nearest crossing of its net's M9 and M8 straps
 (``scripts/bump_points.tcl`` writes them into the sign-off configuration).
 
+Spare cells
+-----------
+
+The base layers of both blocks hold groups of spare cells, so that a later
+change of the logic can be made in the metal layers alone. Every group holds
+the same fifteen LVT cells in four rows, 1.62 µm wide and 1.08 µm high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 34 18
+
+   * - Kind
+     - Instances
+     - Master
+     - Inputs tied
+   * - NAND2
+     - ``nand2_0``, ``nand2_1``
+     - ``NAND2xp33_ASAP7_75t_L``
+     - low
+   * - NOR2
+     - ``nor2_0``, ``nor2_1``
+     - ``NOR2xp33_ASAP7_75t_L``
+     - high
+   * - Inverter
+     - ``inv_0``, ``inv_1``
+     - ``INVx1_ASAP7_75t_L``
+     - low
+   * - Buffer
+     - ``buf_0``
+     - ``BUFx2_ASAP7_75t_L``
+     - low
+   * - Hold delay cell
+     - ``delay_0``
+     - ``HB1xp67_ASAP7_75t_L``
+     - low
+   * - AOI22
+     - ``aoi22_0``
+     - ``AOI22xp33_ASAP7_75t_L``
+     - low
+   * - OAI22
+     - ``oai22_0``
+     - ``OAI22xp33_ASAP7_75t_L``
+     - high
+   * - XOR2
+     - ``xor2_0``
+     - ``XOR2xp5_ASAP7_75t_L``
+     - low
+   * - Scan flop
+     - ``flop_0``, ``flop_1``
+     - ``SDFHx1_ASAP7_75t_L``
+     - D low
+   * - Tie cells
+     - ``tielo_0``, ``tiehi_0``
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     -
+
+An instance is named ``spare_gNN_`` and its name in the table, where NN is the
+group's number, for example ``spare_g07_nand2_0``, and the group's tie cells
+drive the nets ``spare_g07_low`` and ``spare_g07_high``. Every output but the tie cells'
+is left open. Both flops of a group are clocked by ``clk_core``, except in the
+groups around the APB block, where ``flop_0`` is clocked by ``clk_apb``. The
+clock tree takes the flops in like any other register, and the scan stitch
+connects their scan enable to the nearest flop's branch of the ``scan_en`` tree
+and chains them with the other flops of their clock, so that the trees and
+chains stay whole when a spare is put to use. Their scan nets are repaired for
+hold like any other.
+
+The groups are placed by a layout stage of their own after global placement,
+ahead of the scan stitch (``flow/spares.tcl``). The core is cut into squares of
+about 22 µm, and a group goes to the middle of the standard-cell area of each
+square that has at least 20% of it. Six more groups cover the middle 80% of the
+placed cells of ``u_apb``, the counters included, in three columns and two rows.
+The grid leaves the pin keep-outs beside the macros, where the macro inputs' hold
+buffers lie, farther from a group than the rest of the core, so wherever a point
+of the rows is still more than 17.5 µm from a group, a further group is placed
+next to it. No group lies in a macro halo, in a pin keep-out or within one site
+of an M5 strap, whose rail vias would take the pin access of its cells.
+
+Every spare cell is fixed (FIRM) and marked dont_touch, and the threshold
+voltage swap passes them by, so they keep their masters, places and names to the
+final layout. The flops are marked only once the clock tree is built, because the
+tree builder stops on a flop that it may not touch.
+
+.. list-table:: Spare groups (``make spare-distance`` on the layouts of commit 81b74aa)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``dsc_culler``
+     - ``dsc_culler_quad``
+   * - Grid squares
+     - 10 x 5 of 23.06 µm
+     - 11 x 5 of 22.40 x 24.68 µm
+   * - Groups on the grid, around the APB block, in gaps
+     - 42, 6, 11
+     - 47, 6, 14
+   * - Spare cells, share of the final layout's cells
+     - 885, 1.39%
+     - 1,005, 1.28%
+   * - Spare flops on ``clk_core``, on ``clk_apb``
+     - 112, 6
+     - 128, 6
+   * - Largest distance from a logic cell to the nearest group, placed and final
+     - 16.48, 16.50 µm
+     - 17.22, 17.24 µm
+
+The distance is taken in a straight line from a cell's centre to the mean of its
+group's cell centres, and must not exceed 18 µm. ``make spare-distance`` also
+fails where a group lacks a cell of the table or holds another master there,
+and where a spare cell is not fixed.
+
 Timing
 ======
 
