@@ -52,10 +52,16 @@ $(FLOW_DIR)/eco_plan.tcl: $(call sums,$(BASE_FLOW_DIR)/10_final.v $(ECO_CHANGE))
 	python3 eco/eco.py plan eco/rev2.py $(input) $@ > $(@D)/logs/eco_plan.log 2>&1 \
 	  || { tail -20 $(@D)/logs/eco_plan.log; exit 1; }
 
-$(FLOW_DIR)/9_metal_eco.odb: $(call sums,$(BASE_FLOW_DIR)/10_final.odb $(FLOW_DIR)/eco_plan.tcl flow/metal_eco.tcl \
-    $(ROUTE_SETTINGS))
+# nets of the base with wire above the layers that the change may use
+$(FLOW_DIR)/held_nets.tcl: $(call sums,$(BASE_FLOW_DIR)/10_final.def scripts/def_layers.py)
+	mkdir -p $(@D)
+	python3 scripts/def_layers.py --held $(input) M5 $@
+
+$(FLOW_DIR)/9_metal_eco.odb: $(call sums,$(BASE_FLOW_DIR)/10_final.odb $(FLOW_DIR)/eco_plan.tcl $(FLOW_DIR)/held_nets.tcl \
+    flow/metal_eco.tcl $(ROUTE_SETTINGS))
 	mkdir -p $(FLOW_DIR)/logs
-	ECO_PLAN=$(FLOW_DIR)/eco_plan.tcl INPUT_DB=$(BASE_FLOW_DIR)/10_final.odb OUTPUT=$@ FLOW_DIR=$(FLOW_DIR) \
+	ECO_PLAN=$(FLOW_DIR)/eco_plan.tcl HELD_NETS=$(FLOW_DIR)/held_nets.tcl INPUT_DB=$(BASE_FLOW_DIR)/10_final.odb \
+	  OUTPUT=$@ FLOW_DIR=$(FLOW_DIR) \
 	  /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/metal_eco.time \
 	  $(LAYOUT) flow/metal_eco.tcl > $(FLOW_DIR)/logs/metal_eco.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/metal_eco.log; exit 1; }

@@ -2,7 +2,9 @@ source flow/route_settings.tcl
 
 read_db $::env(INPUT_DB)
 source $::env(ECO_PLAN)
-set eco_bottom_layer M1
+source $::env(HELD_NETS)
+lassign [split $signal_layers -] bottom_layer top_layer
+set eco_bottom_layer $bottom_layer
 set eco_top_layer M4
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -201,14 +203,24 @@ foreach cell $eco_cells {
     [expr {double($best_distance) / $dbu}]]
 }
 
-# taps with several nets: the one nearest the spare, a port's own net last
+# Taps with several nets: the one nearest the spare, a net with wire above the ECO's
+# layers after those below, and a port's own net last.
+set held_names {}
+foreach name $eco_held_nets {
+  dict set held_names $name 1
+}
+
 proc pick_tap {nets inst} {
+  global held_names
   set best ""
   foreach name $nets {
     set net [find_net $name]
     set far 1e12
     foreach point [net_points $net] {
       set far [expr {min($far, [distance $point [center $inst]])}]
+    }
+    if {[dict exists $held_names [$net getName]]} {
+      set far [expr {$far + 1e8}]
     }
     if {[llength [$net getBTerms]] > 0} {
       set far [expr {$far + 1e9}]
@@ -294,12 +306,28 @@ dict for {name ways} $changed {
 }
 puts "nets rerouted $rerouted, nets extended $extended"
 global_route -end_incremental
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
-lassign [split $signal_layers -] bottom_layer top_layer
+# The router routes anew every net with wire above its top layer, so the nets that
+# reach above M4 and are not part of the change are made special while it runs:
+# their wires then stand as they are, as the grid's do.
+set held {}
+foreach name $eco_held_nets {
+  if {![dict exists $changed $name]} {
+    set net [find_net $name]
+    $net setSpecial
+    lappend held $net
+  }
+}
+puts "nets held above $eco_top_layer: [llength $held]"
+
 set drc_report $::env(FLOW_DIR)/reports/metal_eco_drc.rpt
 file mkdir [file dirname $drc_report]
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+detailed_route -output_drc $drc_report -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer \
+  -verbose 1
+foreach net $held {
+  $net clearSpecial
+}
 set report [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report

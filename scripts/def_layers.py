@@ -1,6 +1,7 @@
 """Which routing layers an ECO changed: nets whose wiring differs, by layer.
 
     def_layers.py BASE.def ECO.def
+    def_layers.py --held BASE.def LAYER HELD.tcl    nets with wiring on LAYER or above
 
 Each net's wiring is split into segments by the layer that each starts on, a via
 counting with the segment that it ends. A layer is changed where a net's segments
@@ -57,7 +58,25 @@ def split(text, net):
     return {layer: sorted(segments) for layer, segments in layers.items()}
 
 
+def held(path, layer, output):
+    """Nets with wiring on the layer or above, as a Tcl list for the ECO stage."""
+    order = lambda name: int(re.sub(r"\D", "", name) or 0)
+    nets = wiring(path)
+    names = sorted(name for (section, name), layers in nets.items()
+                   if section == "NETS" and any(order(other) >= order(layer) for other in layers if other.startswith("M")))
+    with open(output, "w") as file:
+        file.write(f"# written by scripts/def_layers.py: nets of {path} with wiring on {layer} or above\n")
+        file.write("set eco_held_nets {\n")
+        for name in names:
+            file.write("  {" + name + "}\n")
+        file.write("}\n")
+    print(f"{len(names)} nets with wiring on {layer} or above")
+
+
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--held":
+        held(*sys.argv[2:5])
+        return
     if len(sys.argv) != 3:
         raise SystemExit(__doc__)
     base = wiring(sys.argv[1])
