@@ -343,3 +343,82 @@ unchanged. P1 to P4 are the findings.
      - None in this release, whose testbench is held unchanged. Listed among
        the open items.
      - ``+test=stall`` at four lanes
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+Release 1.4 puts spare cells into both blocks and proves them with a metal-only
+ECO to revision 2. The plan was reviewed from the requirements, the released
+project and the sign-off command's help. The base's own checks accept the
+spares, because structure judges constant outputs and unread inputs only at
+ports, and the equivalence checks note unpartnered registers. E1 to E5 are the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The plan listed under ``[frozen] layers`` the layers that the ECO
+       changes. The check passes when the named layers are unchanged, so an
+       ECO that reaches a spare pin on M1 through V1 and M2 fails on them.
+     - serious
+     - ``keep`` holds ``base_layers``, ``pins``, ``pin_order`` and
+       ``outline``. ``layers`` names M8, M9 and every layer above the highest
+       that the ECO changed, as ``scripts/def_layers.py`` counts it on the
+       routed ECO.
+     - Sign-off's frozen check on both ECO levels, and the record of changed
+       layers
+   * - E2
+     - The configuration transfer carries its own 8-bit data register, loaded
+       at launch. An ECO that fed the core's copy from the APB-side
+       ``CONTROL[1]`` would differ from the RTL after a write during a core
+       reset, and a fresh synthesis as reference would leave multiplier points
+       undecided in equivalence.
+     - serious
+     - Three flops: the APB-side bit, a ninth bit of the transfer's data
+       register and the core's copy. The RTL patch is written register for
+       register like the ECO netlist. The reference is the base's synthesized
+       netlist with the same change, written by ``eco/eco.py`` from
+       ``eco/rev2.py``, and a proof shows it equal to the patched RTL. The
+       crossing is listed by the spare flop that holds the ninth bit.
+     - ``make equivalence`` on the patched netlist of both lane counts, and
+       sign-off's equiv, rtl and crossings checks on both ECO levels
+   * - E3
+     - A metal-only change cannot add hold buffers. A new path from
+       ``apb_pwdata[1]`` to a spare flop was estimated at 20 to 30 ps against
+       some 40 ps that a port end needs at FF, and the flow's hold repair
+       places cells.
+     - serious
+     - The ECO was tried on a trial base of each lane count and timed at SS
+       and FF with sign-off's extraction before the spare mix was fixed. Taps
+       of a port's value take the net behind the port's buffer, and every
+       group holds a hold delay cell for a path that still falls short.
+     - The trial record, and sign-off's hold at FF on both ECO levels
+   * - E4
+     - A core reset clears the counters and the core's copy of the
+       configuration, so the counters count from the release until the resend
+       lands while ``CONTROL[1]`` reads 1. After an APB reset alone,
+       ``CONTROL`` reads 0 at once while the core stays frozen until the
+       resend.
+     - serious
+     - The specification states what the counters do in both windows, after
+       both resets, and when transfers meet.
+     - The revision-2 cases of the patched testbench: each reset alone and
+       both together while frozen, in mid-traffic, with a counter read in the
+       first cycle after
+   * - E5
+     - At a 25 um pitch the free area holds about 32 groups at two lanes and
+       38 at four, not 40 and 45, and revision 2 needs some 25 to 40 cells near
+       the APB block, with flops on both clocks where the plan had only
+       ``clk_apb``.
+     - minor
+     - A grid of about 22 um, and a denser cluster around the APB block and
+       the counters with flops on both clocks.
+     - The project's count of groups and of the largest distance from a logic
+       cell to its nearest group (``scripts/spare_distance.tcl``)
