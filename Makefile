@@ -5,7 +5,7 @@ TOP := dsc_culler
 
 # Both blocks have the top module dsc_culler. The released one is built at two
 # lanes in build/, the derivative at four lanes in a folder of its own.
-BLOCKS := dsc_culler dsc_culler_quad
+BLOCKS := dsc_culler dsc_culler_quad dsc_culler_eco dsc_culler_quad_eco
 BLOCK ?= dsc_culler
 ifeq ($(BLOCK),dsc_culler)
 LANES ?= 2
@@ -316,7 +316,10 @@ place: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/reports/summary.txt $(FLOW_DIR
 report: $(FLOW_DIR)/reports/summary.txt
 image: $(FLOW_DIR)/placement.png
 
-early: $(FLOW_DIR)/6_detail_place.def
+# An ECO level is checked early on its patched netlist, which CI does not place.
+EARLY_INPUT := $(if $(BASE_BLOCK),$(NETLIST),$(FLOW_DIR)/6_detail_place.def)
+
+early: $(EARLY_INPUT)
 	signoff run signoff/$(BLOCK).toml --early $< --out $(BUILD_DIR)/signoff_early
 
 clean-flow:
@@ -328,22 +331,32 @@ CI_STEPS_dsc_culler := signoff-function place check-placed equivalence early che
   check-floorplan-selftest scan-shift reset-x release-equivalence
 CI_STEPS_dsc_culler_quad := signoff-function place check-placed equivalence early check-floorplan \
   release-equivalence
+CI_STEPS_dsc_culler_eco := eco-sources signoff-function equivalence-synth early
+CI_STEPS_dsc_culler_quad_eco := eco-sources signoff-function equivalence-synth early
 SIGNOFF_FUNCTION_dsc_culler := lock,design,bench,coverage,mutants
 SIGNOFF_FUNCTION_dsc_culler_quad := lock,design,bench
+SIGNOFF_FUNCTION_dsc_culler_eco := lock,design,bench
+SIGNOFF_FUNCTION_dsc_culler_quad_eco := lock,design,bench
 CI_DIR := build/ci
 
-# The blocks run side by side, each writing its own list of steps. Every step runs
-# even after one fails, so that a landing shows all of its faults at once.
+# The levels run side by side, each writing its own list of steps, once both lane
+# counts are synthesized, because an ECO level patches its base's netlist. Every step
+# runs even after one fails, so that a landing shows all of its faults at once.
 ci:
 	mkdir -p $(CI_DIR)
 	rm -f $(CI_DIR)/steps.txt $(addprefix $(CI_DIR)/,$(addsuffix .txt,$(BLOCKS)))
-	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix ci-,$(BLOCKS)); \
+	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse synth-dsc_culler synth-dsc_culler_quad; \
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(addprefix ci-,$(BLOCKS)); \
 	status=$$?; \
 	for block in $(BLOCKS); do \
 	  sed "s/\$$/ ($$block)/" $(CI_DIR)/$$block.txt >> $(CI_DIR)/steps.txt || status=1; \
 	done; \
 	cat $(CI_DIR)/steps.txt; \
 	exit $$status
+
+.PHONY: synth-dsc_culler synth-dsc_culler_quad
+synth-dsc_culler synth-dsc_culler_quad: synth-%:
+	$(MAKE) --no-print-directory BLOCK=$* synth
 
 .PHONY: $(addprefix ci-,$(BLOCKS))
 $(addprefix ci-,$(BLOCKS)): ci-%:
@@ -377,11 +390,12 @@ check-placed: $(FLOW_DIR)/6_detail_place.odb scripts/check_placed.tcl $(CONSTRAI
 $(FLOW_DIR)/3_scan_swap.def: $(FLOW_DIR)/3_scan_swap.odb ;
 
 PLACED_DEF_FILE ?= $(FLOW_DIR)/6_detail_place.def
-FLOORPLAN_CHECK_INPUTS := PLACED_DEF=$(PLACED_DEF_FILE) START_DEF=$(FLOW_DIR)/3_scan_swap.def \
+START_FLOW_DIR := $(if $(BASE_BLOCK),$(BASE_FLOW_DIR),$(FLOW_DIR))
+FLOORPLAN_CHECK_INPUTS := PLACED_DEF=$(PLACED_DEF_FILE) START_DEF=$(START_FLOW_DIR)/3_scan_swap.def \
   FLOW_SETTINGS=flow/settings.tcl
 FLOORPLAN_CHECK_TOOL := openroad -exit -no_init -no_splash -threads $(THREADS)
 
-check-floorplan: $(PLACED_DEF_FILE) $(FLOW_DIR)/3_scan_swap.def $(FLOW_SETTINGS) scripts/check_floorplan.tcl
+check-floorplan: $(PLACED_DEF_FILE) $(START_FLOW_DIR)/3_scan_swap.def $(FLOW_SETTINGS) scripts/check_floorplan.tcl
 	mkdir -p $(FLOW_DIR)/logs
 	@$(FLOORPLAN_CHECK_INPUTS) $(FLOORPLAN_CHECK_TOOL) scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
@@ -549,10 +563,12 @@ power-breakdown-selftest: scripts/power_breakdown.tcl
 .PHONY: signoff
 SIGNOFF_STEPS := signoff-run equivalence-final clock-report stall-paths scan-shift-final reset-x \
   check-floorplan-final view-check
+SIGNOFF_STEPS_ECO := signoff-run equivalence-synth equivalence-final clock-report stall-paths scan-shift-final \
+  reset-x-netlist check-floorplan-final view-check eco-record
 
 SIGNOFF_DIR := build/signoff_steps
 
-# both blocks side by side, each with its own steps
+# both lane counts side by side, each ECO level after its base
 signoff:
 	mkdir -p $(SIGNOFF_DIR)
 	rm -f $(SIGNOFF_DIR)/steps.txt $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .txt,$(BLOCKS)))
@@ -565,9 +581,12 @@ signoff:
 	exit $$status
 
 .PHONY: $(addprefix signoff-,$(BLOCKS))
+signoff-dsc_culler_eco: signoff-dsc_culler
+signoff-dsc_culler_quad_eco: signoff-dsc_culler_quad
+
 $(addprefix signoff-,$(BLOCKS)): signoff-%:
 	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(if $(findstring _eco,$*),$(SIGNOFF_STEPS_ECO),$(SIGNOFF_STEPS)); do \
 	  echo "== $* $$step"; \
 	  if $(MAKE) --no-print-directory BLOCK=$* $$step; then \
 	    echo "pass $$step" >> $(SIGNOFF_DIR)/$*.txt; \
@@ -578,10 +597,15 @@ $(addprefix signoff-,$(BLOCKS)): signoff-%:
 	done; \
 	exit $$failed
 
-.PHONY: signoff-run equivalence-final scan-shift-final check-floorplan-final drc-draws
+.PHONY: signoff-run equivalence-final equivalence-synth scan-shift-final check-floorplan-final drc-draws
 equivalence-final: $(FLOW_DIR)/10_final.v
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/10_final.v \
 	  EQUIVALENCE_DIR=$(BUILD_DIR)/equivalence_final
+
+# the synthesized netlist against the RTL: at an ECO level, the patched pair
+equivalence-synth: $(NETLIST)
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(NETLIST) \
+	  EQUIVALENCE_DIR=$(BUILD_DIR)/equivalence_synth
 
 # The DRC deck checks a draw of the die's windows in each run. Further draws, and the
 # windows that all of them covered together.
@@ -610,5 +634,5 @@ signoff-run: $(NETLIST) $(FLOW_DIR)/10_final.def $(FLOW_DIR)/final.gds $(VIEW_FI
 scan-shift-final: $(FLOW_DIR)/10_final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/10_final.v
 
-check-floorplan-final: $(FLOW_DIR)/10_final.def $(FLOW_DIR)/3_scan_swap.def
+check-floorplan-final: $(FLOW_DIR)/10_final.def $(START_FLOW_DIR)/3_scan_swap.def
 	$(MAKE) --no-print-directory check-floorplan PLACED_DEF_FILE=$(FLOW_DIR)/10_final.def

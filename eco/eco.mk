@@ -66,3 +66,18 @@ $(FLOW_DIR)/9_metal_eco.odb: $(call sums,$(BASE_FLOW_DIR)/10_final.odb $(FLOW_DI
 	  $(LAYOUT) flow/metal_eco.tcl > $(FLOW_DIR)/logs/metal_eco.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/metal_eco.log; exit 1; }
 endif
+
+# the change's record: layers whose wiring changed, and the timing of its ends
+ifdef BASE_BLOCK
+.PHONY: eco-record
+ECO_RECORD_DIR ?= $(BUILD_DIR)/eco_record
+
+eco-record: $(BASE_FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.spef \
+    scripts/def_layers.py scripts/eco_paths.tcl
+	mkdir -p $(ECO_RECORD_DIR)
+	python3 scripts/def_layers.py $(BASE_FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.def | tee $(ECO_RECORD_DIR)/layers.txt
+	grep '^eco ' $(FLOW_DIR)/logs/metal_eco.log > $(ECO_RECORD_DIR)/cells.txt
+	DEF=$(FLOW_DIR)/10_final.def SPEF=$(FLOW_DIR)/10_final.spef openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  scripts/eco_paths.tcl > $(ECO_RECORD_DIR)/paths.txt 2>&1 || { tail -20 $(ECO_RECORD_DIR)/paths.txt; exit 1; }
+	grep -A3 '^Endpoint' $(ECO_RECORD_DIR)/paths.txt | grep -v '^--' | head -24
+endif

@@ -45,9 +45,13 @@ module reset_x_tb #(
   logic [7:0] scan_out;
 
   // data inputs stay unknown, since nothing may be taken from them while their valid is low
+`ifdef RESET_NETLIST
+  dsc_culler dut (
+`else
   dsc_culler #(
     .LANES(LANES)
   ) dut (
+`endif
     .clk_core(clk_core),
     .clk_apb(clk_apb),
     .rst_core_n(rst_core_n),
@@ -116,8 +120,11 @@ module reset_x_tb #(
       report("apb_pready", 64'(apb_pready));
     if ($isunknown(apb_pslverr))
       report("apb_pslverr", 64'(apb_pslverr));
+`ifndef RESET_NETLIST
+    // a chain ends on a register of the design, which in a netlist need not be reset
     if ($isunknown(scan_out))
       report("scan_out", 64'(scan_out));
+`endif
     if (cand_valid === 1'b1 && $isunknown(cand_data))
       report("cand_data", cand_data);
     if (apb_pready === 1'b1 && $isunknown(apb_prdata))
