@@ -73,6 +73,34 @@ def held(path, layer, output):
     print(f"{len(names)} nets with wiring on {layer} or above")
 
 
+def layer_order(name):
+    return (re.sub(r"\d", "", name), int(re.sub(r"\D", "", name) or 0))
+
+
+def length(segment):
+    """Manhattan length of a segment's points, in database units."""
+    total = 0
+    previous = None
+    for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+        if previous is not None:
+            x = previous[0] if x == "*" else x
+            y = previous[1] if y == "*" else y
+            total += abs(int(x) - int(previous[0])) + abs(int(y) - int(previous[1]))
+        elif "*" in (x, y):
+            raise SystemExit(f"unreadable segment {segment[:60]}")
+        previous = (x, y)
+    return total
+
+
+def def_units(path):
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                return int(match.group(1))
+    raise SystemExit(f"{path}: no UNITS")
+
+
 def main():
     if len(sys.argv) == 5 and sys.argv[1] == "--held":
         held(*sys.argv[2:5])
@@ -90,7 +118,14 @@ def main():
                 changed[layer].add(net)
     rerouted = set().union(*changed.values()) if changed else set()
     print(f"nets with changed wiring: {len(rerouted)}")
-    for layer in sorted(changed, key=lambda name: (re.sub(r"\d", "", name), int(re.sub(r"\D", "", name) or 0))):
+    lengths = defaultdict(float)
+    for net in rerouted:
+        for layer, segments in eco.get(net, {}).items():
+            lengths[layer] += sum(length(segment) for segment in segments)
+    units = def_units(sys.argv[2])
+    print("  their wire after the change: " + ", ".join(
+        f"{layer} {lengths[layer] / units:.0f} um" for layer in sorted(lengths, key=layer_order)))
+    for layer in sorted(changed, key=layer_order):
         special = sum(1 for section, _ in changed[layer] if section == "SPECIALNETS")
         print(f"  {layer}: {len(changed[layer])} nets ({special} special)")
     if not changed:
