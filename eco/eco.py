@@ -15,6 +15,7 @@ import netlist as gates
 
 PINS = {
     "inv": (["A"], "Y"),
+    "buf": (["A"], "Y"),
     "nand2": (["A", "B"], "Y"),
     "nor2": (["A", "B"], "Y"),
     "aoi22": (["A1", "A2", "B1", "B2"], "Y"),
@@ -25,6 +26,7 @@ PINS = {
 # masters of the patched synthesized netlist; the layout uses the spare cells' own
 MASTERS = {
     "inv": "INVx1_ASAP7_75t_L",
+    "buf": "BUFx2_ASAP7_75t_L",
     "nand2": "NAND2xp33_ASAP7_75t_L",
     "nor2": "NOR2xp33_ASAP7_75t_L",
     "aoi22": "AOI22xp33_ASAP7_75t_L",

@@ -86,6 +86,8 @@ GATES = [
     ("freeze_core_mux_n", "inv", ["freeze_core_mux"], "freeze_core_mux_n"),
     ("freeze_core_reset", "nor2", ["freeze_core_mux_n", "reset_core"], "freeze_core_next"),
     ("freeze_core", "inv", ["freeze_core_n"], "freeze_core"),
+    # the freeze crosses the die to every counter's event register
+    ("freeze_core_drive", "buf", ["freeze_core"], "freeze_core_far"),
     # read data: ID 0x44534302 and CONTROL[1]
     ("read_1_select", "aoi22", ["hit_control", "freeze_apb", "id_selected", "id_selected"], "read_1_select_n"),
     ("read_1_local_n", "inv", ["read_local"], "read_local_n"),
@@ -95,7 +97,7 @@ GATES = [
 
 # each counter's event is held off while frozen
 for index in range(10):
-    GATES.append((f"event_{index}_gate", "nor2", [f"~event_{index}", "freeze_core"], f"event_{index}_next"))
+    GATES.append((f"event_{index}_gate", "nor2", [f"~event_{index}", "freeze_core_far"], f"event_{index}_next"))
 
 # register pins moved to new nets
 REWIRE = [

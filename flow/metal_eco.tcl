@@ -85,7 +85,7 @@ proc clock_of {iterm} {
 }
 
 # spare cells by kind, from their masters
-set kind_patterns {nand2 NAND2* nor2 NOR2* inv INV* aoi22 AOI22* oai22 OAI22* flop SDFH*}
+set kind_patterns {nand2 NAND2* nor2 NOR2* inv INV* buf BUF* aoi22 AOI22* oai22 OAI22* flop SDFH*}
 set spares {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} {
@@ -132,7 +132,8 @@ foreach cell $eco_cells {
   dict set cell_points $name $points
 }
 
-# cells with no anchor of their own take their neighbours' through the new nets
+# Cells with no anchor of their own take their neighbours' through the new nets. A
+# buffer drives a long net, so it sits by its driver.
 proc mean {points} {
   set x 0
   set y 0
@@ -155,7 +156,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       lassign $other other_name other_kind other_clock other_inputs other_output
       set linked [expr {[lindex $other_output 1] in [lmap input $inputs {lindex $input 2}]}]
       foreach input $other_inputs {
-        if {[lindex $input 1] eq "new" && [lindex $input 2] eq [lindex $output 1]} {
+        if {$kind ne "buf" && [lindex $input 1] eq "new" && [lindex $input 2] eq [lindex $output 1]} {
           set linked 1
         }
       }
@@ -242,7 +243,14 @@ proc touch {net how} {
   }
 }
 
+# A spare flop's output is already its chain's scan net, which the change's loads join.
+set aliases {}
+
 proc new_net {name} {
+  global aliases
+  if {[dict exists $aliases $name]} {
+    return [dict get $aliases $name]
+  }
   set block [ord::get_db_block]
   set net [$block findNet eco_$name]
   if {$net eq "NULL"} {
@@ -272,6 +280,14 @@ global_route -start_incremental
 foreach cell $eco_cells {
   lassign $cell name kind clock inputs output
   set inst [dict get $placed $name]
+  set scan_net [[$inst findITerm [lindex $output 0]] getNet]
+  if {$kind eq "flop" && $scan_net ne "NULL"} {
+    dict set aliases [lindex $output 1] $scan_net
+  }
+}
+foreach cell $eco_cells {
+  lassign $cell name kind clock inputs output
+  set inst [dict get $placed $name]
   foreach input $inputs {
     lassign $input pin source nets
     if {$source eq "new"} {
@@ -281,7 +297,9 @@ foreach cell $eco_cells {
     }
     reconnect [$inst findITerm $pin] $net
   }
-  reconnect [$inst findITerm [lindex $output 0]] [new_net [lindex $output 1]]
+  if {![dict exists $aliases [lindex $output 1]]} {
+    reconnect [$inst findITerm [lindex $output 0]] [new_net [lindex $output 1]]
+  }
 }
 foreach rewire $eco_rewire {
   lassign $rewire register pin net
