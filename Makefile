@@ -528,6 +528,53 @@ hold-buffers: $(FLOW_DIR)/10_final.def scripts/hold_buffers.tcl $(FLOW_SETTINGS)
 	  > $(FLOW_DIR)/logs/hold_buffers.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/hold_buffers.log; exit 1; }
 	grep -v '^\[' $(FLOW_DIR)/logs/hold_buffers.log
 
+# Hold at ff as the ECO reads it against a sign-off run's (SIGNOFF_RUN=build/so_hold for a
+# run with --out build/so_hold), by class of end, and against the ECO's hold margin.
+# HOLD_BAND_CONSTRAINTS follows where flow/eco.tcl reads the constraints: before_wires,
+# or after_wires when they are read on the extracted wires.
+.PHONY: hold-band hold-band-selftest
+SIGNOFF_RUN ?= build/signoff/$(BLOCK)
+HOLD_BAND_DIR ?= $(BUILD_DIR)/hold_band
+HOLD_BAND_CONSTRAINTS ?= before_wires
+ECO_HOLD_MARGIN = $(shell sed -n 's/^set eco_hold_margin //p' flow/route_settings.tcl)
+
+hold-band: $(FLOW_DIR)/10_final.odb scripts/hold_band.tcl scripts/hold_band.py $(ROUTE_SETTINGS) $(CONSTRAINTS)
+	mkdir -p $(HOLD_BAND_DIR)
+	@failed=0; lists=""; \
+	for mode in $(TIMING_MODES); do \
+	  log=$(HOLD_BAND_DIR)/$$mode.log; \
+	  if MODE=$$mode CONSTRAINTS=$(HOLD_BAND_CONSTRAINTS) INPUT_DB=$< OUTPUT=$(HOLD_BAND_DIR)/$$mode.txt \
+	      $(LAYOUT) scripts/hold_band.tcl > $$log 2>&1; then \
+	    lists="$$lists $(HOLD_BAND_DIR)/$$mode.txt $(SIGNOFF_RUN)/timing/$$mode/FF/sta.tsv"; \
+	  else \
+	    tail -20 $$log; failed=1; \
+	  fi; \
+	done; \
+	[ -z "$$lists" ] || python3 scripts/hold_band.py --margin "$(ECO_HOLD_MARGIN)" $$lists || failed=1; \
+	exit $$failed
+
+# Each case must fail with the line in its file expected, or pass where that holds "pass".
+HOLD_BAND_CASES := $(patsubst %/expected,%,$(sort $(wildcard tests/cases/hold_band/*/expected)))
+
+hold-band-selftest: scripts/hold_band.py
+	@failed=0; \
+	[ -n "$(HOLD_BAND_CASES)" ] || { echo "FAIL no cases in tests/cases/hold_band"; exit 1; }; \
+	for case in $(HOLD_BAND_CASES); do \
+	  expected=$$(cat $$case/expected); \
+	  output=$$(python3 scripts/hold_band.py --margin 9 $$case/layout.txt $$case/signoff.tsv 2>&1); \
+	  status=$$?; \
+	  if [ "$$expected" = pass ] && [ $$status -eq 0 ]; then \
+	    echo "pass $$case: passes"; \
+	  elif [ "$$expected" != pass ] && [ $$status -ne 0 ] && grep -qxF -- "$$expected" <<< "$$output"; then \
+	    echo "pass $$case: $$expected"; \
+	  else \
+	    echo "FAIL $$case: expected $$expected, got exit $$status:"; \
+	    tail -3 <<< "$$output"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # power of a sign-off run by cell class and by unit
 # A run of signoff with --out X is read with POWER_RUN=X.
 .PHONY: power-breakdown power-breakdown-selftest
