@@ -43,11 +43,15 @@ set hold_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 # options of the layout tool's own hold repair, given by the make include
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 
-# The ECO times the wires with the layout tool's extraction. At the ends within 30 ps of
-# the target, the sign-off extraction read hold up to 8.2 ps below it, and setup at
-# least 2.9 ps above it. Setup is repaired to 28 ps to keep the 30 ps that the block
-# had at sign-off before.
-set eco_hold_margin 9
+# The ECO times the wires with the layout tool's extraction and timer. At the ends within
+# 30 ps of the target, sign-off read hold at ff up to 6.3 ps below it at four lanes and
+# 7.5 ps at two (macro inputs, make hold-band). Hold is repaired to 12 ps to keep about
+# 5 ps at sign-off. That band holds only if the ECO reads the constraints after
+# extraction, because the port delays count from the register then nearest the mean
+# clock arrival. A register picked on the unextracted tree put the port inputs up to
+# 9.9 ps ahead of sign-off. Sign-off read setup at least 2.9 ps above the ECO, and setup
+# is repaired to 28 ps to keep the 30 ps that the block had at sign-off before.
+set eco_hold_margin 12
 set eco_setup_margin 28
 
 # routing
