@@ -550,6 +550,7 @@ hold-band: $(FLOW_DIR)/10_final.odb scripts/hold_band.tcl scripts/hold_band.py $
 	    tail -20 $$log; failed=1; \
 	  fi; \
 	done; \
+	[ $(SIGNOFF_RUN)/report.json -nt $< ] || { echo "FAIL $(SIGNOFF_RUN)/report.json is missing or older than $<"; failed=1; }; \
 	[ -z "$$lists" ] || python3 scripts/hold_band.py --margin "$(ECO_HOLD_MARGIN)" $$lists || failed=1; \
 	exit $$failed
 
