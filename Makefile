@@ -328,7 +328,7 @@ clean-flow:
 .PHONY: ci signoff-function check-placed check-floorplan check-floorplan-selftest
 
 CI_STEPS_dsc_culler := signoff-function place check-placed equivalence early check-floorplan \
-  check-floorplan-selftest scan-shift reset-x release-equivalence
+  check-floorplan-selftest scan-shift reset-x release-equivalence hold-band-selftest
 CI_STEPS_dsc_culler_quad := signoff-function place check-placed equivalence early check-floorplan \
   release-equivalence
 CI_STEPS_dsc_culler_eco := eco-sources signoff-function equivalence-synth early
@@ -535,7 +535,7 @@ hold-buffers: $(FLOW_DIR)/10_final.def scripts/hold_buffers.tcl $(FLOW_SETTINGS)
 .PHONY: hold-band hold-band-selftest
 SIGNOFF_RUN ?= build/signoff/$(BLOCK)
 HOLD_BAND_DIR ?= $(BUILD_DIR)/hold_band
-HOLD_BAND_CONSTRAINTS ?= before_wires
+HOLD_BAND_CONSTRAINTS ?= after_wires
 ECO_HOLD_MARGIN = $(shell sed -n 's/^set eco_hold_margin //p' flow/route_settings.tcl)
 
 hold-band: $(FLOW_DIR)/10_final.odb scripts/hold_band.tcl scripts/hold_band.py $(ROUTE_SETTINGS) $(CONSTRAINTS)

@@ -9,8 +9,6 @@ if {$mode ni {func shift}} {
 read_db $::env(INPUT_DB)
 read_corners
 set ::clock_tree_built 1
-read_timing [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
-set_propagated_clock [all_clocks]
 foreach {layer ohms} $via_resistance {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
@@ -129,9 +127,14 @@ proc repair_round {mode} {
   extract_wires
 }
 
+# The port delays count from the register nearest the mean clock arrival, which is
+# picked when the constraints are read, so they are read on the extracted wires.
+extract_wires
+read_timing [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
+set_propagated_clock [all_clocks]
+
 # A mode that already meets its margins is left alone, because the repair would
 # still pad ends that meet them narrowly.
-extract_wires
 report_slack_figures $mode
 set setup_short [expr {$mode eq "func" && [sta::worst_slack -max] < $eco_setup_margin}]
 if {$setup_short || [sta::worst_slack -min] < $eco_hold_margin} {
