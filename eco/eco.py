@@ -177,7 +177,7 @@ def escaped(name):
 
 
 def write_patched(netlist, cells_out, rewire, path):
-    """The change written into the netlist: new cells named eco_*, flops by their RTL names."""
+    """The change written into the netlist: new cells named eco_cell_*, new nets eco_*, flops by their RTL names."""
     with open(netlist.path) as file:
         text = file.read()
     for instance, pin, net in rewire:
@@ -207,7 +207,7 @@ def write_patched(netlist, cells_out, rewire, path):
             pins.append(f".CLK({cell['clock']})")
             name = escaped(cell["name"] + "$_DFF_P_")
         else:
-            name = f"eco_{cell['name']}"
+            name = f"eco_cell_{cell['name']}"
         lines.append(f"  {MASTERS[cell['kind']]} {name} ({', '.join(pins)});")
     position = text.rindex("endmodule")
     text = text[:position] + "\n".join(lines) + "\n" + text[position:]
