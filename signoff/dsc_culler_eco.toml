@@ -7,11 +7,13 @@ synth = "build/eco/synth/lanes2/dsc_culler.v"
 def = "build/dsc_culler_eco/flow/10_final.def"
 gds = "build/dsc_culler_eco/flow/final.gds"
 
-# a metal-only change of the base's routed layout
+# A metal-only change of the base's routed layout. The change is routed on M2 to M4,
+# and the few long nets whose pins it changes lose their old wires up to M7, so the
+# layers above M7 are held.
 [frozen]
 start = "build/flow/10_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 
 [power]
 # the parent's supply bumps at a 50 um pitch, each rail at the lattice phase worst for it:
@@ -117,6 +119,13 @@ scheme = "qualified"
 from = ["u_apb.u_counters.value"]
 modes = ["func"]
 reason = "the snapshot is held from before the acknowledge rises until the request falls, and read by clk_apb only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spare_g45_flop_0"]
+to = ["spare_g05_flop_1"]
+modes = ["func"]
+reason = "the spare flops of revision 2's transfer: the ninth data bit (CONTROL[1]) is held like the other eight from before the request rises until the acknowledge returns, and the core's copy loads it only on the synchronized request"
 
 # hand-off views, committed and rebuilt from the layout by make views
 [[rebuilt]]
