@@ -87,7 +87,7 @@
            fill_valid = 1'b1;
            {fill_last, fill_data} = board.fill_queue[0];
          end else begin
-@@ -1913,6 +1936,422 @@
+@@ -1913,6 +1936,424 @@
      check_idle("schedule");
    endtask
  
@@ -257,6 +257,8 @@
 +      for (int n = 0; n < 3; n++)
 +        board.add_check_job();
 +      wait_idle(20000, $sformatf("CONTROL %b", settings[k]));
++      repeat (4)
++        apb_expect(REG_STATUS, 32'd0, $sformatf("CONTROL %b, no transfer in progress", settings[k]));
 +      apb_read(REG_JOBS, jobs_after);
 +      if (jobs_after != jobs_before + (settings[k][1] ? 0 : 3))
 +        board.fail($sformatf("CONTROL %b: JOBS went from %0d to %0d over three jobs", settings[k], jobs_before,
@@ -510,7 +512,7 @@
    // watchdog
    initial begin
      #1;
-@@ -1927,31 +2366,51 @@
+@@ -1927,31 +2368,51 @@
      end
    end
  
