@@ -82,8 +82,9 @@ $(SUMS_DIR)/build/%.spef.md5: build/%.spef
 include tools/equivalence.mk
 include tools/scan.mk
 include tools/reset.mk
-include scripts/release_equivalence.mk
 include eco/eco.mk
+include tools/bench.mk
+include scripts/release_equivalence.mk
 
 .PHONY: synth counts floorplan pdn place report image early clean-flow
 .DELETE_ON_ERROR:
@@ -612,7 +613,7 @@ power-breakdown-selftest: scripts/power_breakdown.tcl
 SIGNOFF_STEPS := signoff-run equivalence-final clock-report stall-paths scan-shift-final reset-x \
   check-floorplan-final view-check
 SIGNOFF_STEPS_ECO := signoff-run equivalence-synth equivalence-final clock-report stall-paths scan-shift-final \
-  reset-x-netlist check-floorplan-final view-check eco-record
+  reset-x-netlist bench-netlist check-floorplan-final view-check eco-record
 
 SIGNOFF_DIR := build/signoff_steps
 
