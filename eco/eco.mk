@@ -81,3 +81,24 @@ eco-record: $(BASE_FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.def $(FLOW_DIR)/1
 	  scripts/eco_paths.tcl > $(ECO_RECORD_DIR)/paths.txt 2>&1 || { tail -20 $(ECO_RECORD_DIR)/paths.txt; exit 1; }
 	grep -A3 '^Endpoint' $(ECO_RECORD_DIR)/paths.txt | grep -v '^--' | head -24
 endif
+
+# The change's own scripts, each made to fail on a bad input: a DEF without nets, and
+# a change that wants a function no net of the base carries.
+.PHONY: eco-selftest
+eco-selftest: scripts/def_layers.py eco/eco.py tests/cases/eco/no_nets.def tests/cases/eco/missing_tap.py \
+    build/synth/lanes$(LANES)/$(TOP).v
+	@failed=0; \
+	if output=$$(python3 scripts/def_layers.py tests/cases/eco/no_nets.def tests/cases/eco/no_nets.def 2>&1); then \
+	  echo "FAIL def_layers.py passed a DEF without nets"; failed=1; \
+	else \
+	  grep -q 'no NETS section' <<< "$$output" && echo "pass def_layers.py: $$output" \
+	    || { echo "FAIL def_layers.py: $$output"; failed=1; }; \
+	fi; \
+	if output=$$(python3 eco/eco.py patch tests/cases/eco/missing_tap.py build/synth/lanes$(LANES)/$(TOP).v \
+	    /dev/null 2>&1); then \
+	  echo "FAIL eco.py patched a change with a missing tap"; failed=1; \
+	else \
+	  grep -q 'carries data_bits_1_and_2' <<< "$$output" && echo "pass eco.py: $$(tail -1 <<< "$$output")" \
+	    || { echo "FAIL eco.py: $$(tail -3 <<< "$$output")"; failed=1; }; \
+	fi; \
+	exit $$failed
