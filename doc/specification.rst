@@ -1093,7 +1093,7 @@ Spare cells
 
 The base layers of both blocks hold groups of spare cells, so that a later
 change of the logic can be made in the metal layers alone. Every group holds
-the same fifteen LVT cells in four rows, 1.62 µm wide and 1.08 µm high.
+the same seventeen LVT cells in four rows, 1.62 µm wide and 1.08 µm high.
 
 .. list-table::
    :header-rows: 1
@@ -1112,7 +1112,7 @@ the same fifteen LVT cells in four rows, 1.62 µm wide and 1.08 µm high.
      - ``NOR2xp33_ASAP7_75t_L``
      - high
    * - Inverter
-     - ``inv_0``, ``inv_1``
+     - ``inv_0`` to ``inv_3``
      - ``INVx1_ASAP7_75t_L``
      - low
    * - Buffer
@@ -1209,9 +1209,10 @@ cycle for clock-to-output, logic and setup.
 
 Hold is met beyond its uncertainty at both corners on the extracted routed
 layout. It is repaired to 6 ps after the clock tree, and an ECO stage on the
-routed layout repairs the rest on extracted wires, to 9 ps as the layout tool
-extracts them, which covers the largest difference seen against the sign-off
-extraction (8.2 ps). The same stage repairs setup to 28 ps. The timing views
+routed layout repairs the rest on extracted wires, to 12 ps as the layout tool
+extracts them and with the constraints read on those wires. That covers the
+largest difference seen against sign-off at the ends near the target, 5.8 ps at
+macro inputs, with a margin for ends that meet it narrowly. The same stage repairs setup to 28 ps. The timing views
 read hold at the ports no better than flat timing of the block does, so the
 parent needs no margin of its own for the block.
 
