@@ -332,7 +332,7 @@ CI_STEPS_dsc_culler := signoff-function place check-placed equivalence early che
   check-floorplan-selftest scan-shift reset-x release-equivalence hold-band-selftest
 CI_STEPS_dsc_culler_quad := signoff-function place check-placed equivalence early check-floorplan \
   release-equivalence
-CI_STEPS_dsc_culler_eco := eco-sources signoff-function equivalence-synth early
+CI_STEPS_dsc_culler_eco := eco-sources eco-selftest signoff-function equivalence-synth early
 CI_STEPS_dsc_culler_quad_eco := eco-sources signoff-function equivalence-synth early
 SIGNOFF_FUNCTION_dsc_culler := lock,design,bench,coverage,mutants
 SIGNOFF_FUNCTION_dsc_culler_quad := lock,design,bench
@@ -617,11 +617,14 @@ SIGNOFF_STEPS_ECO := signoff-run equivalence-synth equivalence-final clock-repor
 
 SIGNOFF_DIR := build/signoff_steps
 
-# both lane counts side by side, each ECO level after its base
+# The layouts first, both lane counts side by side and each ECO level after its base,
+# then the four levels' sign-off side by side.
 signoff:
 	mkdir -p $(SIGNOFF_DIR)
 	rm -f $(SIGNOFF_DIR)/steps.txt $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .txt,$(BLOCKS)))
-	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix signoff-,$(BLOCKS)); \
+	@$(MAKE) --no-print-directory eco-sources && \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse layouts-dsc_culler layouts-dsc_culler_quad; \
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(addprefix signoff-,$(BLOCKS)); \
 	status=$$?; \
 	for block in $(BLOCKS); do \
 	  sed "s/\$$/ ($$block)/" $(SIGNOFF_DIR)/$$block.txt >> $(SIGNOFF_DIR)/steps.txt || status=1; \
@@ -629,9 +632,10 @@ signoff:
 	cat $(SIGNOFF_DIR)/steps.txt; \
 	exit $$status
 
-.PHONY: $(addprefix signoff-,$(BLOCKS))
-signoff-dsc_culler_eco: signoff-dsc_culler
-signoff-dsc_culler_quad_eco: signoff-dsc_culler_quad
+.PHONY: layouts-dsc_culler layouts-dsc_culler_quad $(addprefix signoff-,$(BLOCKS))
+layouts-dsc_culler layouts-dsc_culler_quad: layouts-%:
+	$(MAKE) --no-print-directory BLOCK=$* final gds views
+	$(MAKE) --no-print-directory BLOCK=$*_eco final gds views synth
 
 $(addprefix signoff-,$(BLOCKS)): signoff-%:
 	@failed=0; \
