@@ -347,6 +347,7 @@ ci:
 	mkdir -p $(CI_DIR)
 	rm -f $(CI_DIR)/steps.txt $(addprefix $(CI_DIR)/,$(addsuffix .txt,$(BLOCKS)))
 	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse synth-dsc_culler synth-dsc_culler_quad; \
+	$(MAKE) --no-print-directory eco-sources; \
 	$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(addprefix ci-,$(BLOCKS)); \
 	status=$$?; \
 	for block in $(BLOCKS); do \

@@ -7,7 +7,8 @@ ECO_BASE_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCE_DIR)/applied build/eco/dsc_culler_eco.json build/eco/dsc_culler_quad_eco.json
 
-# The copy is made afresh, so a patch that no longer applies fails here.
+# The copy is made afresh, so a patch that no longer applies fails here. Both ECO
+# levels share it, so a parallel make makes it once, ahead of them.
 $(ECO_SOURCE_DIR)/applied: $(call sums,$(ECO_PATCHES) $(ECO_BASE_SOURCES))
 	rm -rf $(@D)
 	mkdir -p $(@D)
@@ -19,9 +20,11 @@ $(ECO_SOURCE_DIR)/applied: $(call sums,$(ECO_PATCHES) $(ECO_BASE_SOURCES))
 	touch $@
 
 build/eco/dsc_culler_eco.json: design.json eco/design.py eco/bench_tests.txt
+	mkdir -p $(@D)
 	python3 eco/design.py $< $(ECO_SOURCE_DIR) eco/bench_tests.txt > $@
 
 build/eco/dsc_culler_quad_eco.json: designs/dsc_culler_quad.json eco/design.py eco/bench_tests.txt
+	mkdir -p $(@D)
 	python3 eco/design.py $< $(ECO_SOURCE_DIR) eco/bench_tests.txt > $@
 
 build/eco/src/rtl/%.sv: $(ECO_SOURCE_DIR)/applied ;
