@@ -329,7 +329,7 @@ clean-flow:
 .PHONY: ci signoff-function check-placed check-floorplan check-floorplan-selftest
 
 CI_STEPS_dsc_culler := signoff-function place check-placed equivalence early check-floorplan \
-  check-floorplan-selftest scan-shift reset-x release-equivalence hold-band-selftest
+  check-floorplan-selftest scan-shift reset-x release-equivalence hold-band-selftest spare-distance-selftest
 CI_STEPS_dsc_culler_quad := signoff-function place check-placed equivalence early check-floorplan \
   release-equivalence
 CI_STEPS_dsc_culler_eco := eco-sources eco-selftest signoff-function equivalence-synth early
@@ -612,7 +612,7 @@ power-breakdown-selftest: scripts/power_breakdown.tcl
 # Sign-off of the level: the command itself, then the project's own checks on the final layout.
 .PHONY: signoff
 SIGNOFF_STEPS := signoff-run equivalence-final clock-report stall-paths scan-shift-final reset-x \
-  check-floorplan-final view-check
+  check-floorplan-final view-check spare-distance
 SIGNOFF_STEPS_ECO := signoff-run equivalence-synth equivalence-final clock-report stall-paths scan-shift-final \
   reset-x-netlist bench-netlist check-floorplan-final view-check eco-record
 

@@ -24,6 +24,10 @@ foreach statement [split $text ";"] {
   foreach {- pin_name net} [regexp -all -inline {\.(\w+)\s*\(\s*([^()]*?)\s*\)} $body] {
     set pin($pin_name) $net
   }
+  # a spare cell's open output carries no chain
+  if {$kind ne "SDF" && ![info exists pin(Y)]} {
+    continue
+  }
   switch $kind {
     BUF - HB {
       lappend loads($pin(A)) [list buffer $pin(Y)]
