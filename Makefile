@@ -612,7 +612,7 @@ power-breakdown-selftest: scripts/power_breakdown.tcl
 # Sign-off of the level: the command itself, then the project's own checks on the final layout.
 .PHONY: signoff
 SIGNOFF_STEPS := signoff-run equivalence-final clock-report stall-paths scan-shift-final reset-x \
-  check-floorplan-final view-check spare-distance
+  check-floorplan-final view-check spare-distance-final
 SIGNOFF_STEPS_ECO := signoff-run equivalence-synth equivalence-final clock-report stall-paths scan-shift-final \
   reset-x-netlist bench-netlist check-floorplan-final view-check eco-record
 
@@ -651,7 +651,11 @@ $(addprefix signoff-,$(BLOCKS)): signoff-%:
 	done; \
 	exit $$failed
 
-.PHONY: signoff-run equivalence-final equivalence-synth scan-shift-final check-floorplan-final drc-draws
+.PHONY: signoff-run equivalence-final equivalence-synth scan-shift-final check-floorplan-final drc-draws \
+  spare-distance-final
+spare-distance-final: $(FLOW_DIR)/10_final.def
+	$(MAKE) --no-print-directory spare-distance SPARE_INPUT=$(FLOW_DIR)/10_final.def
+
 equivalence-final: $(FLOW_DIR)/10_final.v
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/10_final.v \
 	  EQUIVALENCE_DIR=$(BUILD_DIR)/equivalence_final
