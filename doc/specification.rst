@@ -780,26 +780,22 @@ release being edge 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - Window
-     - Core copy loads at edge, simulated
-     - Derived range
+     - Core copy loads at edge
      - With a late synchronizer
    * - ``rst_core_n`` release to the resend
-     - 27 to 37
      - 27 to 37
      - up to 50
    * - ``rst_apb_n`` release to the resend
      - 25 to 36
-     - 25 to 36
      - up to 48
 
-The simulated ranges come from RTL simulation of ``dsc_apb`` with an event on
-every counter in every cycle, released at 500 phases between the clocks. Every
-other figure in this section is derived from the RTL. A synchronizer does not
-go metastable in simulation. One that does takes one more period of its own
-clock, which gives the last column.
+The figures are derived from the RTL below. A synchronizer that goes
+metastable takes one more period of its own clock, which gives the last column.
+The revision-2 testbench (``+test=freeze_resets``) checks the counters against
+the wider ranges.
 
 *Core reset alone.* The counters and the core copy clear with the reset, so the
 counters hold 0 until the release. The release passes the core reset
