@@ -619,13 +619,14 @@ SIGNOFF_STEPS_ECO := signoff-run equivalence-synth equivalence-final clock-repor
 SIGNOFF_DIR := build/signoff_steps
 
 # The layouts first, both lane counts side by side and each ECO level after its base,
-# then the four levels' sign-off side by side.
+# then the sign-off of both lane counts side by side, each ECO level after its base.
+# Four sign-off runs at once took more memory than the machine's 48 GB.
 signoff:
 	mkdir -p $(SIGNOFF_DIR)
 	rm -f $(SIGNOFF_DIR)/steps.txt $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .txt,$(BLOCKS)))
 	@$(MAKE) --no-print-directory eco-sources && \
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse layouts-dsc_culler layouts-dsc_culler_quad; \
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(addprefix signoff-,$(BLOCKS)); \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix signoff-,$(BLOCKS)); \
 	status=$$?; \
 	for block in $(BLOCKS); do \
 	  sed "s/\$$/ ($$block)/" $(SIGNOFF_DIR)/$$block.txt >> $(SIGNOFF_DIR)/steps.txt || status=1; \
@@ -634,6 +635,9 @@ signoff:
 	exit $$status
 
 .PHONY: layouts-dsc_culler layouts-dsc_culler_quad $(addprefix signoff-,$(BLOCKS))
+signoff-dsc_culler_eco: signoff-dsc_culler
+signoff-dsc_culler_quad_eco: signoff-dsc_culler_quad
+
 layouts-dsc_culler layouts-dsc_culler_quad: layouts-%:
 	$(MAKE) --no-print-directory BLOCK=$* final gds views
 	$(MAKE) --no-print-directory BLOCK=$*_eco final gds views synth
