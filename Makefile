@@ -626,7 +626,7 @@ signoff:
 	rm -f $(SIGNOFF_DIR)/steps.txt $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .txt,$(BLOCKS)))
 	@$(MAKE) --no-print-directory eco-sources && \
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse layouts-dsc_culler layouts-dsc_culler_quad; \
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix signoff-,$(BLOCKS)); \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse $(addprefix signoff-,$(BLOCKS)); \
 	status=$$?; \
 	for block in $(BLOCKS); do \
 	  sed "s/\$$/ ($$block)/" $(SIGNOFF_DIR)/$$block.txt >> $(SIGNOFF_DIR)/steps.txt || status=1; \
