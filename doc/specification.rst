@@ -1089,7 +1089,7 @@ Spare cells
 
 The base layers of both blocks hold groups of spare cells, so that a later
 change of the logic can be made in the metal layers alone. Every group holds
-the same seventeen LVT cells in four rows, 1.62 µm wide and 1.08 µm high.
+the same fifteen LVT cells in four rows, 1.62 µm wide and 1.08 µm high.
 
 .. list-table::
    :header-rows: 1
@@ -1108,7 +1108,7 @@ the same seventeen LVT cells in four rows, 1.62 µm wide and 1.08 µm high.
      - ``NOR2xp33_ASAP7_75t_L``
      - high
    * - Inverter
-     - ``inv_0`` to ``inv_3``
+     - ``inv_0``, ``inv_1``
      - ``INVx1_ASAP7_75t_L``
      - low
    * - Buffer

@@ -7,14 +7,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Group contents, row by row from the bottom. Revision 2 took 15 inverters of its 35
-# gates on the trial bases, so a group has four, which still fit in the width that
-# its top row sets.
+# group contents, row by row from the bottom
 set spare_rows {
   {{flop_0 SDFHx1} {tielo_0 TIELOx1}}
   {{flop_1 SDFHx1} {tiehi_0 TIEHIx1}}
-  {{nand2_0 NAND2xp33} {nand2_1 NAND2xp33} {nor2_0 NOR2xp33} {nor2_1 NOR2xp33}
-    {inv_0 INVx1} {inv_1 INVx1} {inv_2 INVx1} {inv_3 INVx1}}
+  {{nand2_0 NAND2xp33} {nand2_1 NAND2xp33} {nor2_0 NOR2xp33} {nor2_1 NOR2xp33} {inv_0 INVx1} {inv_1 INVx1}}
   {{buf_0 BUFx2} {delay_0 HB1xp67} {aoi22_0 AOI22xp33} {oai22_0 OAI22xp33} {xor2_0 XOR2xp5}}
 }
 

@@ -51,8 +51,7 @@ set dbu [$block getDbUnitsPerMicron]
 # the masters that each kind of spare cell must have
 set spare_masters {
   flop_0 SDFHx1 flop_1 SDFHx1 tielo_0 TIELOx1 tiehi_0 TIEHIx1
-  nand2_0 NAND2xp33 nand2_1 NAND2xp33 nor2_0 NOR2xp33 nor2_1 NOR2xp33
-  inv_0 INVx1 inv_1 INVx1 inv_2 INVx1 inv_3 INVx1
+  nand2_0 NAND2xp33 nand2_1 NAND2xp33 nor2_0 NOR2xp33 nor2_1 NOR2xp33 inv_0 INVx1 inv_1 INVx1
   buf_0 BUFx2 delay_0 HB1xp67 aoi22_0 AOI22xp33 oai22_0 OAI22xp33 xor2_0 XOR2xp5
 }
 
