@@ -130,6 +130,14 @@ slack and placement passed on the first run.
 The spare mix
 -------------
 
-Inverters were the kind most used, 15 of 34 gates, two to a group. The APB
-cluster's groups get more of them (see the specification's spare-cell
-section).
+Inverters were the kind most used, 15 of 34 gates, at two a group. Four
+inverters a group (da11956), which fit in the width that a group's top row
+sets, were tried on the bases. The two-lane clock tree then came out with two
+more buffer levels (path depths 7 to 9 against 5 to 7, 1,086 clock buffers
+against 1,010), insertion at SS rose from about 252 to 307.7 ps, over the 300 ps
+design target, and the shift views read the east inputs' hold up to 19.8 ps
+pessimistic against the flat block, beyond the view check's 10 ps. The same
+placement rebuilt with two inverters a group went back to depths of 5 to 7
+(3e11bba). Since revision 2 found its inverters within 25 um of their anchors
+with two a group, the mix and the density stay as planned, and the trial's
+cells, groups and wire are the record of what a change of this size needs.
