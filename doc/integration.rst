@@ -4,7 +4,9 @@ Squamish-DSC integration
 ``dsc_culler`` is delivered as one hard macro of 232.794 x 117.450 µm. It is
 placed in the ray-tracing unit between the traversal block on its west edge,
 the L1 fill source on its north edge and the intersection block on its east
-edge, with the APB bus, clocks, resets and scan on its south edge.
+edge, with the APB bus, clocks, resets and scan on its south edge. Each
+configuration comes in two revisions with the same outline, pins and abstract,
+which differ in two registers (Revision 2).
 ``make handoff`` collects the views below into ``build/handoff/`` from the
 routed layout. The LEF and the four Liberty views are also kept in ``views/``,
 and sign-off checks that the committed copies equal the rebuilt ones.
@@ -142,9 +144,10 @@ release 1.2's power, 47.1 mW, and the phases were not searched again.
 The block held 3% per rail at every phase of the 50 µm lattice that was
 solved, 87 for VDD and 92 for VSS, each bump on one point of its rail's M9
 straps. With the chip's bump map, the parent must give the block its real
-feed points (in ``signoff/dsc_culler.toml``) and run the block's IR analysis
-again. The parent's own drop adds to the block's, so the 3% must be shared
-between the levels.
+feed points (in ``signoff/dsc_culler.toml``, and in
+``signoff/dsc_culler_eco.toml`` for revision 2) and run the block's IR
+analysis again. The parent's own drop adds to the block's, so the 3% must be
+shared between the levels.
 
 Clocks and timing views
 -----------------------
@@ -381,3 +384,81 @@ The scan chains are eight, as in the two-lane block, with seven of 2,244 or
 2,245 flops on ``clk_core`` (the chains of 2,245 invert) and one of 65 on
 ``clk_apb``. Their order and
 polarities are those of the derivative's final netlist.
+
+Spare cells
+-----------
+
+The base layers of both configurations hold groups of spare cells, so that a
+later change of the logic can be made in the metal layers alone
+(``doc/specification.rst``, Spare cells). Their inputs are tied to the group's
+tie cells and their outputs are left open, so the spare gates draw leakage
+only. The spare flops are clocked from the block's trees and stitched into the
+scan chains with the other flops of their clock. Most are on ``clk_core``, in
+chains 0 to 6, and one flop of each of the six groups around the APB block is
+on ``clk_apb``, in chain 7. The chain lengths of a base with spare cells count
+them, and its clock arrivals and power include them.
+
+A spare flop that a later change puts to use is already on its clock tree and
+its chain, and a metal-only change leaves it there. The chains keep their
+number, lengths and order through such a change, and scan stays full. The
+flops that are put to use capture new logic, so the test patterns must still
+be generated from the netlist of each revision. A metal-only change moves no
+cell but reroutes nets, so the clock arrivals, slack and timing views of a
+revision are taken from its own sign-off.
+
+Revision 2
+----------
+
+Revision 2 of each configuration adds the counter freeze. ``ID`` reads
+0x44534302 where revision 1 reads 0x44534301, and ``CONTROL[1]``
+(``FREEZE_COUNTERS``) holds every counter while it is 1. In revision 1 that bit
+reads as 0 and is ignored on write. ``doc/interface.rst`` (Registers) and
+``doc/specification.rst`` (Counter freeze) give the register and its timing
+around each reset.
+
+Nothing changes at the block's boundary. The pins, their layers and places,
+the outline and the obstructions are those of revision 1, and the revision-2
+LEF equals the base's byte for byte. The port budgets, supplies, resets, scan
+modes and chains are the same. The timing views, netlist, parasitics and GDS
+differ, so the parent must time the chip again with the revision-2 views and
+merge the revision-2 GDS.
+
+Revision 2 is a metal-only change of the base's routed layout, with no new
+synthesis or placement. A layout ECO connects spare cells of the base to the
+changed logic, reroutes only the nets that it changes, and writes the same
+outputs as the base flow (extraction, GDS and views). It moves, adds and
+removes no cell, and changes no fill and no pin. The new wiring lies on M2 to
+M4, and the few long nets of the base whose pins change lose their old wire up
+to M7. Sign-off holds the masters and places of the cells, the fill, the pins,
+their order and the outline to the base's, and V7 to M9 unchanged. Each ECO
+level records its change: ``build/<level>/eco_record/cells.txt`` lists the
+spare cells used, and ``build/<level>/eco_record/layers.txt`` counts the nets
+whose wiring changed on each layer.
+
+Each revision-2 level collects its views under its build folder, with the
+same kinds of file as its base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Level
+     - Command
+     - Folder
+     - Files
+   * - ``dsc_culler_eco``
+     - ``make BLOCK=dsc_culler_eco handoff``
+     - ``build/dsc_culler_eco/handoff/``
+     - ``dsc_culler_rev2.gds``, ``.lef``, ``_ss.lib``, ``_ff.lib``,
+       ``_shift_ss.lib``, ``_shift_ff.lib``, ``.v``, ``.spef``,
+       ``.func.sdc``, ``.shift.sdc``, ``.odb``
+   * - ``dsc_culler_quad_eco``
+     - ``make BLOCK=dsc_culler_quad_eco handoff``
+     - ``build/dsc_culler_quad_eco/handoff/``
+     - ``dsc_culler_quad_rev2`` with the same endings
+
+The LEF and the four Liberty views of revision 2 are also kept in ``views/``
+and checked against rebuilt copies at sign-off. Both revisions define the same
+cell, ``dsc_culler``, in every view, and their Liberty libraries carry the same
+names, as both configurations do. Only the file names carry the revision, so a
+flow must read the views of one revision alone.
