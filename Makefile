@@ -317,8 +317,9 @@ place: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/reports/summary.txt $(FLOW_DIR
 report: $(FLOW_DIR)/reports/summary.txt
 image: $(FLOW_DIR)/placement.png
 
-# An ECO level is checked early on its patched netlist, which CI does not place.
-EARLY_INPUT := $(if $(BASE_BLOCK),$(NETLIST),$(FLOW_DIR)/6_detail_place.def)
+# An ECO level is checked early on its base's placed netlist with the change, which CI
+# does not place again.
+EARLY_INPUT = $(if $(BASE_BLOCK),$(ECO_PLACED_NETLIST),$(FLOW_DIR)/6_detail_place.def)
 
 early: $(EARLY_INPUT)
 	signoff run signoff/$(BLOCK).toml --early $< --out $(BUILD_DIR)/signoff_early
@@ -348,6 +349,7 @@ ci:
 	rm -f $(CI_DIR)/steps.txt $(addprefix $(CI_DIR)/,$(addsuffix .txt,$(BLOCKS)))
 	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse synth-dsc_culler synth-dsc_culler_quad; \
 	$(MAKE) --no-print-directory eco-sources; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse place-dsc_culler place-dsc_culler_quad; \
 	$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(addprefix ci-,$(BLOCKS)); \
 	status=$$?; \
 	for block in $(BLOCKS); do \
@@ -356,9 +358,13 @@ ci:
 	cat $(CI_DIR)/steps.txt; \
 	exit $$status
 
-.PHONY: synth-dsc_culler synth-dsc_culler_quad
+.PHONY: synth-dsc_culler synth-dsc_culler_quad place-dsc_culler place-dsc_culler_quad
 synth-dsc_culler synth-dsc_culler_quad: synth-%:
 	$(MAKE) --no-print-directory BLOCK=$* synth
+
+# An ECO level's early check reads its base's placed netlist.
+place-dsc_culler place-dsc_culler_quad: place-%:
+	$(MAKE) --no-print-directory BLOCK=$* place
 
 .PHONY: $(addprefix ci-,$(BLOCKS))
 $(addprefix ci-,$(BLOCKS)): ci-%:

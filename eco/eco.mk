@@ -33,9 +33,13 @@ build/eco/src/rtl/%.sv: $(ECO_SOURCE_DIR)/applied ;
 ifdef BASE_BLOCK
 ECO_CHANGE := eco/rev2.py eco/eco.py eco/netlist.py
 
-.PHONY: base-final base-synth
+.PHONY: base-final base-synth base-place
 $(BASE_FLOW_DIR)/10_final.odb $(BASE_FLOW_DIR)/10_final.v $(BASE_FLOW_DIR)/10_final.def: base-final ;
 $(BASE_NETLIST): base-synth ;
+$(BASE_FLOW_DIR)/6_detail_place.v: base-place ;
+
+base-place:
+	$(MAKE) --no-print-directory BLOCK=$(BASE_BLOCK) place
 
 base-final:
 	$(MAKE) --no-print-directory BLOCK=$(BASE_BLOCK) final
@@ -45,6 +49,16 @@ base-synth:
 
 # the change written into the base's synthesized netlist
 $(NETLIST): $(call sums,$(BASE_NETLIST) $(ECO_CHANGE))
+	mkdir -p $(@D)
+	python3 eco/eco.py patch eco/rev2.py $(input) $@ > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	cat $(@D)/patch.log
+
+# The same change written into the base's placed netlist, whose scan chains are
+# stitched, for the early check: the constraints' scan exceptions match no path in the
+# synthesized netlist, where the scan outputs are tied.
+ECO_PLACED_NETLIST := $(BUILD_DIR)/early/$(TOP).v
+
+$(ECO_PLACED_NETLIST): $(call sums,$(BASE_FLOW_DIR)/6_detail_place.v $(ECO_CHANGE))
 	mkdir -p $(@D)
 	python3 eco/eco.py patch eco/rev2.py $(input) $@ > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
 	cat $(@D)/patch.log
