@@ -8,12 +8,12 @@ def = "build/dsc_culler_eco/flow/10_final.def"
 gds = "build/dsc_culler_eco/flow/final.gds"
 
 # A metal-only change of the base's routed layout. The change is routed on M2 to M4,
-# and the few long nets whose pins it changes lose their old wires up to M7, so the
-# layers above M7 are held.
+# and the few long nets whose pins it changes lose their old wires up to M6, so the
+# layers above M6 are held.
 [frozen]
 start = "build/flow/10_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 
 [power]
 # the parent's supply bumps at a 50 um pitch, each rail at the lattice phase worst for it:
