@@ -1167,7 +1167,7 @@ voltage swap passes them by, so they keep their masters, places and names to the
 final layout. The flops are marked only once the clock tree is built, because the
 tree builder stops on a flop that it may not touch.
 
-.. list-table:: Spare groups (``make spare-distance`` on the layouts of commit b0da405)
+.. list-table:: Spare groups (``make spare-distance-final`` on the release 1.4 layouts)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -1181,14 +1181,14 @@ tree builder stops on a flop that it may not touch.
      - 42, 6, 11
      - 47, 6, 14
    * - Spare cells, share of the final layout's cells
-     - 1,003, 1.55%
-     - 1,139, 1.45%
+     - 885, 1.39%
+     - 1,005, 1.27%
    * - Spare flops on ``clk_core``, on ``clk_apb``
      - 112, 6
      - 128, 6
-   * - Largest distance from a logic cell to the nearest group, placed and final
-     - 16.53, 16.53 µm
-     - 17.27, 17.29 µm
+   * - Largest distance from a logic cell to the nearest group
+     - 16.50 µm
+     - 17.24 µm
 
 The distance is taken in a straight line from a cell's centre to the mean of its
 group's cell centres, and must not exceed 18 µm. ``make spare-distance`` also
