@@ -153,10 +153,10 @@ Clocks and timing views
 -----------------------
 
 ``clk_core`` enters at the middle of the south edge. Its tree reaches the
-registers 243 to 262 ps after the pin at SS (mean 251 ps) and 140 to 159 ps at
-FF (mean 149 ps), with 18.6 and 18.7 ps of skew, macros included, as
-``make clock-report`` read them in the release 1.3 sign-off
-(``runs/27_release.rst``). The timing views give these delays as the clock
+registers 233 to 253 ps after the pin at SS (mean 242 ps) and 138 to 153 ps at
+FF (mean 144 ps), with 20.1 and 15.1 ps of skew, macros included, as
+``make clock-report`` read them on the release 1.4 layout
+(``runs/30_release.rst``). Revision 2 has the same tree. The timing views give these delays as the clock
 tree path of ``clk_core``, and the parent balances its tree with them, because
 the port budgets are referred to the clock at the neighbouring blocks'
 registers, which must arrive with the block's mean register arrival. In func
@@ -210,16 +210,21 @@ Under the parent constraints in ``tests/cases/views/parent.sdc`` (func) and
 ``tests/cases/views/parent_shift.sdc`` (shift), ``make view-check`` compares
 the worst setup and hold slack of each port group in each view with the flat
 block, and fails if a view reads more than 1 ps optimistic or 10 ps
-pessimistic. Every view reads between 0.2 and 3.5 ps pessimistic in the
-release 1.3 sign-off (``runs/27_release.rst``).
+pessimistic. On the release 1.4 layout the func views read between 0.3 and
+4.1 ps pessimistic. The shift views read the hold of the east inputs
+(``cand_*``) 31.8 ps pessimistic at SS and 18.7 ps at FF, beyond the bound,
+and every other port group between 0.3 and 9.0 ps (``runs/30_release.rst``).
+The cause was not found. The shift views are safe to use, but a parent that
+closes scan hold through the block with them pads those inputs more than
+needed.
 
 Hold at the block's pins
 ------------------------
 
 The block meets hold with a minimum external delay of 0 at every port. At
-sign-off its least hold slack beyond the 8 ps uncertainty is 5.7 ps at FF and
-23.9 ps at SS, over all paths, ports included (release 1.3 sign-off,
-``runs/27_release.rst``). The timing views read hold at the ports no better
+sign-off its least hold slack beyond the 8 ps uncertainty is 8.7 ps at FF and
+28.9 ps at SS, over all paths, ports included, and 6.8 ps at FF in revision 2,
+on a shift path (release 1.4 record, ``runs/30_release.rst``). The timing views read hold at the ports no better
 than the flat block does, so the parent needs no margin of its own for the
 block. The parent must keep its minimum delays into the block at 0 or more
 against the block's mean clock arrival, and check hold at the block's pins at
@@ -275,22 +280,22 @@ gate together.
    * - 0, 1, 3, 5
      - ``scan_in`` and ``scan_out`` bits of the chain's number
      - ``clk_core``
-     - 1,920
+     - 1,936
      - as shifted in
    * - 2, 4, 6
      - ``scan_in`` and ``scan_out`` bits of the chain's number
      - ``clk_core``
-     - 1,921
+     - 1,937
      - inverted
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_apb``
-     - 65
+     - 71
      - inverted
 
 The lengths and polarities are those of the final netlist, as read by ``make
-scan-shift`` and shown by its shift simulation in the release 1.3 sign-off
-(``runs/27_release.rst``). The test pattern generator must read them from the
+scan-shift`` and shown by its shift simulation on the release 1.4 layout
+(``runs/30_release.rst``), spare flops included. The test pattern generator must read them from the
 netlist of each release, since a new layout restitches the chains.
 
 Estimates
@@ -369,19 +374,21 @@ VSS, where the drop is 1.48% and 1.56% at 37.2 mW in the release 1.3
 sign-off (``runs/27_release.rst``). The parent must run the block's IR
 analysis again with its bump map, as for the two-lane block.
 
-``clk_core`` reaches the registers 253 to 286 ps after the pin at SS (mean
-267 ps) and 147 to 178 ps at FF (mean 160 ps), with 33.8 and 30.3 ps of
+``clk_core`` reaches the registers 255 to 286 ps after the pin at SS (mean
+267 ps) and 151 to 178 ps at FF (mean 161 ps), with 31.2 and 26.7 ps of
 skew, macros included. The parent balances its tree with these delays, which
 the timing views carry. Under the parent constraints of ``make view-check``
-every view reads between 0.2 and 8.2 ps pessimistic against the flat block.
-Hold is met with a minimum external delay of 0 at every port, and the least
-hold slack beyond the 8 ps uncertainty is 0.5 ps at FF and 22.5 ps at SS, on
-an input port path, so the parent must not bring its minimum delays into
-this block below 0. These figures, and the scan chain lengths below, come
-from the release 1.3 sign-off (``runs/27_release.rst``).
+the func views read between 0.2 and 5.0 ps pessimistic against the flat
+block, and the shift views up to 12.4 ps (the west outputs' setup at SS),
+beyond the 10 ps bound. Hold is met with a minimum external delay of 0 at
+every port, and the least hold slack beyond the 8 ps uncertainty is 8.9 ps
+at FF and 29.4 ps at SS, and 7.9 ps at FF in revision 2, so the parent must
+not bring its minimum delays into this block below 0. These figures, and the
+scan chain lengths below, come from the release 1.4 layouts
+(``runs/30_release.rst``).
 
-The scan chains are eight, as in the two-lane block, with seven of 2,244 or
-2,245 flops on ``clk_core`` (the chains of 2,245 invert) and one of 65 on
+The scan chains are eight, as in the two-lane block, with seven of 2,262 or
+2,263 flops on ``clk_core`` (the chains of 2,263 invert) and one of 71 on
 ``clk_apb``. Their order and
 polarities are those of the derivative's final netlist.
 
@@ -428,9 +435,10 @@ synthesis or placement. A layout ECO connects spare cells of the base to the
 changed logic, reroutes only the nets that it changes, and writes the same
 outputs as the base flow (extraction, GDS and views). It moves, adds and
 removes no cell, and changes no fill and no pin. The new wiring lies on M2 to
-M4, and the few long nets of the base whose pins change lose their old wire up
-to M7. Sign-off holds the masters and places of the cells, the fill, the pins,
-their order and the outline to the base's, and V7 to M9 unchanged. Each ECO
+M4, and the few long nets of the base whose pins change lose their old wire,
+up to M6 at two lanes and M7 at four. Sign-off holds the masters and places of
+the cells, the fill, the pins, their order and the outline to the base's, and
+the layers above: V6 to M9 at two lanes, V7 to M9 at four. Each ECO
 level records its change: ``build/<level>/eco_record/cells.txt`` lists the
 spare cells used, and ``build/<level>/eco_record/layers.txt`` counts the nets
 whose wiring changed on each layer.
