@@ -331,8 +331,55 @@ wiring. A dash is a figure that the stage reached does not give.
      - 0
      - 0
      - 12,212.4
+   * - `30_release <30_release.rst>`_
+     - 521a16a
+     - 2
+     - GDS, sign-off with record, base
+     - 63,877
+     - +34.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 10,194.0
+   * - `30_release <30_release.rst>`_
+     - 521a16a
+     - 2
+     - GDS, sign-off with record, revision 2
+     - 63,877
+     - +34.8
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 10,194.0
+   * - `30_release <30_release.rst>`_
+     - 521a16a
+     - 4
+     - GDS, sign-off with record, base
+     - 78,878
+     - +32.7
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 12,325.9
+   * - `30_release <30_release.rst>`_
+     - 521a16a
+     - 4
+     - GDS, sign-off with record, revision 2
+     - 78,878
+     - +32.7
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 12,325.9
 
-``signoff.csv`` holds the main figures of the record run of 27_release for
+``signoff.csv`` holds the main figures of the record runs of 30_release for
+the four levels, written by the sign-off command with ``--record`` on the checks
+that give them. Before release 1.4 it held those of the record run of
+27_release for
 both blocks, written by the sign-off command with ``--record``. Before
 release 1.3 it held those of 15_closing_signoff for ``dsc_culler`` and of
 19_four_lane_signoff for ``dsc_culler_quad``, whose bench figures were written
@@ -346,9 +393,16 @@ unchanged, so none of them has a row. The trial layouts of
 26_power_recovery were judged with ``signoff run --only power,ir,slack`` and
 have rows in its own table, not here.
 
+28_hold_band (the band between the ECO's timer and sign-off, by class of end)
+and 29_eco_trial (revision 2 on trial bases with spares) have their figures in
+their own records.
+
 ``placement.png`` is the placed design of 02_placement (cells grey, macros
 hatched), from ``make runs/placement.png``. ``layout.png`` is the routed
-layout of 27_release without the M8 and M9 mesh, from
+layout of 30_release without the M8 and M9 mesh, from
 ``make runs/layout.png``, and ``layout_dsc_culler_quad.png`` that of the
 four-lane block in the same run, from
 ``make BLOCK=dsc_culler_quad runs/layout_dsc_culler_quad.png``.
+``layout_dsc_culler_eco.png`` and ``layout_dsc_culler_quad_eco.png`` are
+revision 2 of each block in the same run, from ``make BLOCK=dsc_culler_eco
+runs/layout_dsc_culler_eco.png`` and the same for four lanes.

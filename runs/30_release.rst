@@ -1,0 +1,133 @@
+Release 1.4: spare cells and revision 2
+=======================================
+
+Release 1.4 puts spare cells into the base layers of both blocks and adds
+revision 2 of each as a metal-only ECO of its base's routed layout, four levels
+in all: ``dsc_culler`` and ``dsc_culler_quad`` (revision 1, with spares) and
+``dsc_culler_eco`` and ``dsc_culler_quad_eco`` (revision 2). The RTL and
+testbench of the base are release 1.3's. Revision 2's changes are
+``eco/rtl.patch`` and ``eco/tb.patch``, and its netlist change is
+``eco/rev2.py``.
+
+Record
+------
+
+The layouts of 521a16a were signed off with ``--record``, one run a level,
+with the checks that give the recorded figures (bench, size, placement,
+routing, power, slack, exceptions, constrained, sdc). Each run gave
+``SIGNOFF PARTIAL`` with 9 passed, and together they wrote ``signoff.csv``,
+committed as 7546ca9. Their routed DEFs are byte for byte those of the
+release run below.
+
+A first attempt at ``--release --record`` was refused by the sign-off command
+("CI and releases compare figures with the record; write it in a run of your
+own"), and a record run with all four levels side by side lost the four-lane
+run to the machine's memory, so sign-off now runs two levels at a time.
+
+Figures
+-------
+
+From the record runs; clock figures from ``make clock-report`` on the same
+layouts. Release 1.3 is ``27_release.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3, two lanes
+     - 1.4 base, two lanes
+     - Revision 2, two lanes
+     - 1.3, four lanes
+     - 1.4 base, four lanes
+     - Revision 2, four lanes
+   * - Setup slack at SS (ps)
+     - +33.3
+     - +34.8
+     - +34.8
+     - +32.5
+     - +32.7
+     - +32.7
+   * - Hold slack at FF / SS (ps)
+     - +5.7 / +23.9
+     - +8.7 / +28.9
+     - +6.8 / +28.8
+     - +0.5 / +22.5
+     - +8.9 / +29.4
+     - +7.9 / +29.4
+   * - Power at SS, workload (mW)
+     - 30.36
+     - 30.37
+     - 30.37
+     - 37.20
+     - 37.36
+     - 37.36
+   * - ``clk_core`` insertion max at SS / FF (ps)
+     - 261.7 / 158.8
+     - 252.7 / 153.0
+     - 252.7 / 153.0
+     - 286.3 / 177.6
+     - 285.8 / 178.0
+     - 285.4 / 177.7
+   * - Skew at SS / FF (ps)
+     - 18.6 / 18.7
+     - 20.1 / 15.1
+     - 20.1 / 15.1
+     - 33.8 / 30.3
+     - 31.2 / 26.7
+     - 30.7 / 26.4
+   * - Placed cells
+     - 63,030
+     - 63,877
+     - 63,877
+     - 77,783
+     - 78,878
+     - 78,878
+   * - Wire length (mm)
+     - 383.7
+     - 388.8
+     - 389.6
+     - 474.8
+     - 478.7
+     - 479.7
+
+The two-lane base's hold at FF of revision 2, 6.8 ps, is on a shift path; its
+func hold at FF is 8.7 ps, as in the base. The bases hold 885 and 1,005 spare
+cells in 59 and 67 groups (1.39% and 1.27% of the cells), and no logic cell
+lies farther than 16.50 and 17.24 µm from a group (``make
+spare-distance-final``). The ECO used 38 of them at each lane count, from 13
+groups.
+
+The change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dsc_culler_eco``
+     - ``dsc_culler_quad_eco``
+   * - Cells added, removed, moved, resized (sign-off's frozen check)
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets with changed wiring (``scripts/def_layers.py``)
+     - 83
+     - 87
+   * - Spare cells used, groups
+     - 38, 13
+     - 38, 13
+   * - New wire on M2, M3, M4
+     - 196, 478, 515 µm
+     - 191, 551, 710 µm
+   * - Nets whose wire changed on M5, M6, M7
+     - 6, 3, 0
+     - 7, 4, 3
+   * - Layers held by ``[frozen] layers``
+     - V6, M7, V7, M8, V8, M9
+     - V7, M8, V8, M9
+
+The change's new wiring is all on M2 to M4. The wire that changed higher up
+is the old wire of the few long nets whose pins the change moves (the event
+nets of counters far from the APB block, the port bit's buffered net), which
+the router routes anew below M5 (``29_eco_trial.rst``). Keeping their upper
+wire would need the database's wire edited segment by segment, which was not
+tried.
