@@ -638,7 +638,7 @@ signoff:
 	  sed "s/\$$/ ($$block)/" $(SIGNOFF_DIR)/$$block.txt >> $(SIGNOFF_DIR)/steps.txt || status=1; \
 	done; \
 	cat $(SIGNOFF_DIR)/steps.txt; \
-	exit $$status
+	! grep -q '^fail' $(SIGNOFF_DIR)/steps.txt && exit $$status
 
 .PHONY: layouts-dsc_culler layouts-dsc_culler_quad $(addprefix signoff-,$(BLOCKS))
 signoff-dsc_culler_eco: signoff-dsc_culler
@@ -648,18 +648,17 @@ layouts-dsc_culler layouts-dsc_culler_quad: layouts-%:
 	$(MAKE) --no-print-directory BLOCK=$* final gds views
 	$(MAKE) --no-print-directory BLOCK=$*_eco final gds views synth
 
+# A level's failed step is written to its list, and the level's target still ends
+# well, so that an ECO level after its base runs even when a step of the base fails.
 $(addprefix signoff-,$(BLOCKS)): signoff-%:
-	@failed=0; \
-	for step in $(if $(findstring _eco,$*),$(SIGNOFF_STEPS_ECO),$(SIGNOFF_STEPS)); do \
+	@for step in $(if $(findstring _eco,$*),$(SIGNOFF_STEPS_ECO),$(SIGNOFF_STEPS)); do \
 	  echo "== $* $$step"; \
 	  if $(MAKE) --no-print-directory BLOCK=$* $$step; then \
 	    echo "pass $$step" >> $(SIGNOFF_DIR)/$*.txt; \
 	  else \
 	    echo "fail $$step" >> $(SIGNOFF_DIR)/$*.txt; \
-	    failed=1; \
 	  fi; \
-	done; \
-	exit $$failed
+	done
 
 .PHONY: signoff-run equivalence-final equivalence-synth scan-shift-final check-floorplan-final drc-draws \
   spare-distance-final
