@@ -137,8 +137,8 @@ pitch, each bump at the nearest crossing of its rail's M9 and M8 straps
 worst where a lattice column falls just east of the die and a row just north
 of it, which leaves a register file at the east edge 55 µm from the nearest
 bump. The sign-off configuration feeds each rail at that worst phase, where
-the drop is 1.49% on VDD and 1.53% on VSS against the 3% limit, at 30.4 mW
-(release 1.3 sign-off, ``runs/27_release.rst``). That phase was found with
+the drop is 1.45% on VDD and 1.50% on VSS against the 3% limit, at 30.4 mW
+(release 1.4 sign-off, ``runs/30_release.rst``). That phase was found with
 release 1.2's power, 47.1 mW, and the phases were not searched again.
 
 The block held 3% per rail at every phase of the 50 µm lattice that was
@@ -370,8 +370,8 @@ the east 178.5 µm of the core, and the east 81 µm have extra M5 straps
 (``doc/specification.rst``, Power grid). Four bump columns cover the wider
 die, so the east bumps feed the whole east side. The worst phase of the
 assumed 50 µm lattice is an offset of 37, 27 µm for VDD and 12, 0.5 µm for
-VSS, where the drop is 1.48% and 1.56% at 37.2 mW in the release 1.3
-sign-off (``runs/27_release.rst``). The parent must run the block's IR
+VSS, where the drop is 1.48% and 1.56% at 37.4 mW in the release 1.4
+sign-off (``runs/30_release.rst``). The parent must run the block's IR
 analysis again with its bump map, as for the two-lane block.
 
 ``clk_core`` reaches the registers 255 to 286 ps after the pin at SS (mean
