@@ -131,3 +131,57 @@ nets of counters far from the APB block, the port bit's buffered net), which
 the router routes anew below M5 (``29_eco_trial.rst``). Keeping their upper
 wire would need the database's wire edited segment by segment, which was not
 tried.
+
+Release
+-------
+
+A clean checkout of 7546ca9, with a new build folder, ran
+``make signoff SIGNOFF_ARGS=--release``. It built the four levels' layouts,
+whose routed DEFs equal those of the record runs byte for byte, and signed off
+both bases in 56.3 minutes, peaking at 9.7 GB in one process:
+
+.. code-block:: text
+
+   dsc_culler
+   PASS  power        4 of 4 items passed, 1000 s
+   PASS  slack        39 of 39 items passed, 1033 s
+   PASS  ir           2 of 2 items passed, 1111 s
+   PASS  drc          3 of 3 items passed, 1796 s
+   PASS  mutants      2 of 2 items passed, 1973 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS dsc_culler: 31 passed; not applicable: frozen, antenna, levels
+
+   dsc_culler_quad
+   PASS  slack        39 of 39 items passed, 952 s
+   PASS  power        4 of 4 items passed, 975 s
+   PASS  ir           2 of 2 items passed, 1299 s
+   PASS  drc          3 of 3 items passed, 2054 s
+   PASS  mutants      2 of 2 items passed, 2238 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS dsc_culler_quad: 31 passed; not applicable: frozen, antenna, levels
+
+.. code-block:: text
+
+   fcfea26cf6abb14df185c69b0a4f75f8  build/flow/10_final.def
+   82d88ca8ceb370c22438e29f5dd99d05  build/dsc_culler_quad/flow/10_final.def
+   25bcab9ed8bf27970fb99863357d8d4b  build/dsc_culler_eco/flow/10_final.def
+   681655e19401f29b42d9cbb6bf5a8eab  build/dsc_culler_quad_eco/flow/10_final.def
+
+The goals hold power at 30.368 mW against 42.3 and 37.359 mW against 47.7.
+Static IR drop is 1.45% on VDD and 1.50% on VSS at two lanes, 1.48% and 1.56%
+at four. Both bases caught 27 of 30 mutants over all modules and 18 of 20 in
+control logic, with release 1.3's first-draw survivors (at four lanes survivor
+12, a constant bit in the adder's rounding, in place of 21).
+
+Every project step of both bases passed but ``view-check``: the shift views
+read the east inputs' hold at two lanes 31.8 ps (SS) and 18.7 ps (FF) more
+pessimistic than the flat block, and the west outputs' setup at four lanes
+12.4 ps (SS), beyond the check's 10 ps. The func views read within 4.1 and
+5.0 ps. A failed step of a base stopped the make from starting the ECO level
+after it, so both ECO levels were skipped. abb3a00 changes the sign-off recipe
+so that an ECO level runs after a failed step of its base.
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone of 521a16a, whose code
+7546ca9 keeps) passed 29 steps and failed none in 822 s.
