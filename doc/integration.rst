@@ -430,6 +430,11 @@ modes and chains are the same. The timing views, netlist, parasitics and GDS
 differ, so the parent must time the chip again with the revision-2 views and
 merge the revision-2 GDS.
 
+In release 1.4 revision 2 is signed off at two lanes. At four lanes it fails
+sign-off's electrical check on the slew of one net of the change
+(``runs/30_release.rst``), and it is not ready for hand-off until that is
+mended.
+
 Revision 2 is a metal-only change of the base's routed layout, with no new
 synthesis or placement. A layout ECO connects spare cells of the base to the
 changed logic, reroutes only the nets that it changes, and writes the same
