@@ -74,9 +74,14 @@ $(FLOW_DIR)/held_nets.tcl: $(call sums,$(BASE_FLOW_DIR)/10_final.def scripts/def
 	mkdir -p $(@D)
 	python3 scripts/def_layers.py --held $(input) M5 $@
 
+# At four lanes the freeze's net spans about 350 um of wire to the counters, which
+# one spare buffer drove to 666 ps of slew at SS, so its far loads get repeaters.
+ECO_REPEATER_REACH := $(if $(filter 4,$(LANES)),80,)
+
 $(FLOW_DIR)/9_metal_eco.odb: $(call sums,$(BASE_FLOW_DIR)/10_final.odb $(FLOW_DIR)/eco_plan.tcl $(FLOW_DIR)/held_nets.tcl \
-    flow/metal_eco.tcl $(ROUTE_SETTINGS))
+    flow/metal_eco.tcl $(ROUTE_SETTINGS) eco/eco.mk)
 	mkdir -p $(FLOW_DIR)/logs
+	ECO_REPEATER_REACH=$(ECO_REPEATER_REACH) \
 	ECO_PLAN=$(FLOW_DIR)/eco_plan.tcl HELD_NETS=$(FLOW_DIR)/held_nets.tcl INPUT_DB=$(BASE_FLOW_DIR)/10_final.odb \
 	  OUTPUT=$@ FLOW_DIR=$(FLOW_DIR) \
 	  /usr/bin/time -f '%e s' -o $(FLOW_DIR)/logs/metal_eco.time \

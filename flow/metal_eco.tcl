@@ -204,6 +204,86 @@ foreach cell $eco_cells {
     [expr {double($best_distance) / $dbu}]]
 }
 
+# A buffer's loads farther than the repeater reach are driven through a further spare
+# buffer half way to them, which serves the loads near it too, so that no new net
+# is longer than one buffer can drive within the slew limit. The reach is in um,
+# and no reach adds no repeater.
+set repeater_reach 0
+if {[info exists ::env(ECO_REPEATER_REACH)] && $::env(ECO_REPEATER_REACH) ne ""} {
+  set repeater_reach [expr {round($::env(ECO_REPEATER_REACH) * $dbu)}]
+}
+set repeaters {}
+if {$repeater_reach > 0} {
+  set added {}
+  foreach cell $eco_cells {
+    lassign $cell name kind clock inputs output
+    if {$kind ne "buf"} {
+      continue
+    }
+    set source [lindex $output 1]
+    set origin [center [dict get $placed $name]]
+    set made {}
+    set rewritten {}
+    foreach other $eco_cells {
+      lassign $other other_name other_kind other_clock other_inputs other_output
+      set point [center [dict get $placed $other_name]]
+      if {[distance $origin $point] <= $repeater_reach
+          || [lsearch -exact [lmap input $other_inputs {lindex $input 2}] $source] < 0} {
+        continue
+      }
+      set chosen ""
+      foreach {repeater spot} $made {
+        if {[distance $spot $point] <= $repeater_reach / 2} {
+          set chosen $repeater
+        }
+      }
+      if {$chosen eq ""} {
+        set middle [list [expr {([lindex $origin 0] + [lindex $point 0]) / 2}] \
+          [expr {([lindex $origin 1] + [lindex $point 1]) / 2}]]
+        set best "NULL"
+        foreach inst [dict get $spares buf] {
+          if {[dict exists $used [$inst getName]]} {
+            continue
+          }
+          set far [distance $middle [center $inst]]
+          if {$best eq "NULL" || $far < $best_distance} {
+            set best $inst
+            set best_distance $far
+          }
+        }
+        if {$best eq "NULL"} {
+          error "spare buffers run out at the repeaters of $source"
+        }
+        set chosen ${source}_repeater_[expr {[llength $made] / 2}]
+        dict set used [$best getName] 1
+        dict set placed $chosen $best
+        lappend made $chosen [center $best]
+        lappend added [list $chosen buf - [list [list A new $source]] [list Y ${chosen}_out]]
+        puts [format "eco %-24s %-6s %s, repeater of %s" $chosen buf [$best getName] $source]
+      }
+      dict set rewritten $other_name ${chosen}_out
+    }
+    dict set repeaters $source $rewritten
+  }
+  set cells_with_repeaters {}
+  foreach cell $eco_cells {
+    lassign $cell name kind clock inputs output
+    foreach {source rewritten} $repeaters {
+      if {[dict exists $rewritten $name]} {
+        set inputs [lmap input $inputs {
+          if {[lindex $input 2] eq $source} {
+            list [lindex $input 0] new [dict get $rewritten $name]
+          } else {
+            set input
+          }
+        }]
+      }
+    }
+    lappend cells_with_repeaters [list $name $kind $clock $inputs $output]
+  }
+  set eco_cells [concat $cells_with_repeaters $added]
+}
+
 # Taps with several nets: the one nearest the spare, a net with wire above the ECO's
 # layers after those below, and a port's own net last.
 set held_names {}
