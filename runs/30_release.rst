@@ -182,5 +182,68 @@ pessimistic than the flat block, and the west outputs' setup at four lanes
 after it, so both ECO levels were skipped. abb3a00 changes the sign-off recipe
 so that an ECO level runs after a failed step of its base.
 
+The ECO levels were then signed off in the same build folder, from a checkout
+of abb3a00, with ``make -o signoff-dsc_culler -o signoff-dsc_culler_quad
+signoff-dsc_culler_eco signoff-dsc_culler_quad_eco SIGNOFF_ARGS=--release``:
+
+.. code-block:: text
+
+   dsc_culler_eco
+   PASS  frozen       ... 0 changes in each kept item
+   PASS  mutants      2 of 2 items passed
+   PASS  record       33 of 33 items passed
+   SIGNOFF PASS dsc_culler_eco: 31 passed; not applicable: antenna, levels, faults
+
+   dsc_culler_quad_eco
+   FAIL  electrical   slew/func/SS 11 pins over; worst spare_g58_nor2_0/B 0.6663 ns
+                      (at most 0.32), spare_g54_nor2_1/B 0.5185 ns (at most 0.32)
+   SIGNOFF FAIL dsc_culler_quad_eco: 30 passed, electrical failed
+
+Sign-off's frozen check found no cell added, removed, moved or resized at
+either level, 83 and 87 nets rerouted, and the held layers unchanged. Both
+caught 27 of 30 mutants over all modules and 18 of 20 in control logic, with
+the bases' survivors, and kept the power goals (30.369 and 37.361 mW) and the
+record. At four lanes the freeze's net runs from the spare buffer by the core's
+copy at (169, 14) µm to ten event gates, the farthest that of counter 7 at
+(43, 49) µm, and one BUFx2 drives it to 666 ps of slew at SS against 320.
+At two lanes the same buffer keeps it within the limit. Repeaters from the
+groups' buffers toward the far counters would mend it, and were not tried.
+
+The project's steps at the ECO levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``dsc_culler_eco``
+     - ``dsc_culler_quad_eco``
+   * - equivalence of the patched netlist with the patched RTL
+     - pass
+     - pass
+   * - equivalence of the routed netlist with the patched RTL
+     - fail: undecided
+     - fail: undecided
+   * - clock report, stall paths, scan shift
+     - pass
+     - pass
+   * - four-state reset simulation of the netlist, revision-2 bench on it
+     - pass
+     - pass
+   * - floorplan check
+     - pass
+     - pass
+   * - timing views against the flat block
+     - fail in shift mode
+     - fail in shift mode
+   * - change record
+     - pass
+     - pass
+
+The undecided proof ends with no register paired with the spare flops that
+hold the new bits; the checker also failed to decide with both resets named
+and 2,400 s of search, and in its settled mode. Sign-off's equiv (routed
+netlist against the patched synthesized netlist, every register's next state
+proved) and rtl (against the patched RTL) checks passed at both levels.
+
 CI (``.ci/run`` with an empty HOME, in a fresh clone of 521a16a, whose code
 7546ca9 keeps) passed 29 steps and failed none in 822 s.
