@@ -430,10 +430,9 @@ modes and chains are the same. The timing views, netlist, parasitics and GDS
 differ, so the parent must time the chip again with the revision-2 views and
 merge the revision-2 GDS.
 
-In release 1.4 revision 2 is signed off at two lanes. At four lanes it fails
-sign-off's electrical check on the slew of one net of the change
-(``runs/30_release.rst``), and it is not ready for hand-off until that is
-mended.
+In release 1.4 revision 2 is signed off at two lanes by the release run, and at
+four lanes, where the change takes three spare buffers as repeaters, by a
+sign-off run of its own (``runs/30_release.rst``).
 
 Revision 2 is a metal-only change of the base's routed layout, with no new
 synthesis or placement. A layout ECO connects spare cells of the base to the

@@ -206,8 +206,24 @@ the bases' survivors, and kept the power goals (30.369 and 37.361 mW) and the
 record. At four lanes the freeze's net runs from the spare buffer by the core's
 copy at (169, 14) µm to ten event gates, the farthest that of counter 7 at
 (43, 49) µm, and one BUFx2 drives it to 666 ps of slew at SS against 320.
-At two lanes the same buffer keeps it within the limit. Repeaters from the
-groups' buffers toward the far counters would mend it, and were not tried.
+At two lanes the same buffer keeps it within the limit.
+
+c79b328 gives a new net's loads farther than 80 µm from its buffer a spare
+buffer half way to them, at four lanes only, so the two-lane ECO is unchanged.
+The four-lane ECO took three repeaters (``spare_g27_buf_0``,
+``spare_g13_buf_0``, ``spare_g57_buf_0``), 91 nets changed their wiring, still
+none above M7, and its routed DEF is 74c066d2a01d5bf771e296ff62309b8e. On that
+layout, in the main build folder, ``signoff run
+signoff/dsc_culler_quad_eco.toml --release`` (e13d287, with the new views)
+gave:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  electrical   13 of 13 items passed
+   SIGNOFF PASS dsc_culler_quad_eco: 31 passed; not applicable: antenna, levels, faults
+
+The project's steps were not run again on that layout.
 
 The project's steps at the ECO levels:
 
