@@ -262,4 +262,5 @@ netlist against the patched synthesized netlist, every register's next state
 proved) and rtl (against the patched RTL) checks passed at both levels.
 
 CI (``.ci/run`` with an empty HOME, in a fresh clone of 521a16a, whose code
-7546ca9 keeps) passed 29 steps and failed none in 822 s.
+7546ca9 keeps) passed 28 steps and failed none in 822 s, and at cc49a46, with the repeaters and
+the new sign-off recipe, in 841 s.
