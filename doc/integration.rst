@@ -198,25 +198,26 @@ parent applies its usual cell derate to the block's instance as to any other
 cell, and its own uncertainty at the block's pins.
 
 The func views hold ``scan_en``, ``scan_mode`` and ``scan_in`` at 0, so they
-have no arcs at the scan inputs. The shift views hold ``scan_en``,
-``scan_mode`` and both resets at 1, which leaves these four pins without arcs,
-and the parent must hold them the same way in shift mode. Both clocks run at
-10 ns in shift mode and are timed as synchronous. Chains 0 to 6 start and end
-on ``clk_core`` and chain 7 on ``clk_apb``, and the parent times every scan
-port against ``clk_apb`` with a 5 ns budget, as ``dsc_culler.shift.sdc`` does.
-The functional ports keep their arcs in the shift views.
+have no arcs at the scan inputs. The shift views hold ``scan_mode`` and both
+resets at 1, which leaves these three pins without arcs, and the parent must
+hold them the same way in shift mode. They leave ``scan_en`` free: they time
+the scan and the functional captures both, and carry setup and hold of
+``scan_en`` itself, for the cycles where the parent changes it. (Held at 1,
+``scan_en`` made the model writer read the hold of ``cand_ready`` up to
+31.8 ps and the setup of the west outputs up to 12.4 ps more pessimistic than
+the flat block; ``constraints/views_shift.sdc`` gives the experiment.) Both
+clocks run at 10 ns in shift mode and are timed as synchronous. Chains 0 to 6
+start and end on ``clk_core`` and chain 7 on ``clk_apb``, and the parent times
+every scan port against ``clk_apb`` with a 5 ns budget, as
+``dsc_culler.shift.sdc`` does. The functional ports keep their arcs in the
+shift views.
 
 Under the parent constraints in ``tests/cases/views/parent.sdc`` (func) and
 ``tests/cases/views/parent_shift.sdc`` (shift), ``make view-check`` compares
 the worst setup and hold slack of each port group in each view with the flat
 block, and fails if a view reads more than 1 ps optimistic or 10 ps
-pessimistic. On the release 1.4 layout the func views read between 0.3 and
-4.1 ps pessimistic. The shift views read the hold of the east inputs
-(``cand_*``) 31.8 ps pessimistic at SS and 18.7 ps at FF, beyond the bound,
-and every other port group between 0.3 and 9.0 ps (``runs/30_release.rst``).
-The cause was not found. The shift views are safe to use, but a parent that
-closes scan hold through the block with them pads those inputs more than
-needed.
+pessimistic. On the release 1.4 layouts every view of both revisions reads
+between 0.2 and 4.1 ps pessimistic, in both modes (``runs/30_release.rst``).
 
 Hold at the block's pins
 ------------------------
@@ -378,9 +379,8 @@ analysis again with its bump map, as for the two-lane block.
 267 ps) and 151 to 178 ps at FF (mean 161 ps), with 31.2 and 26.7 ps of
 skew, macros included. The parent balances its tree with these delays, which
 the timing views carry. Under the parent constraints of ``make view-check``
-the func views read between 0.2 and 5.0 ps pessimistic against the flat
-block, and the shift views up to 12.4 ps (the west outputs' setup at SS),
-beyond the 10 ps bound. Hold is met with a minimum external delay of 0 at
+every view of both revisions reads between 0.2 and 5.0 ps pessimistic
+against the flat block, in both modes. Hold is met with a minimum external delay of 0 at
 every port, and the least hold slack beyond the 8 ps uncertainty is 8.9 ps
 at FF and 29.4 ps at SS, and 7.9 ps at FF in revision 2, so the parent must
 not bring its minimum delays into this block below 0. These figures, and the

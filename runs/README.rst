@@ -395,7 +395,8 @@ have rows in its own table, not here.
 
 28_hold_band (the band between the ECO's timer and sign-off, by class of end)
 and 29_eco_trial (revision 2 on trial bases with spares) have their figures in
-their own records.
+their own records, and so has 31_shift_views_scan_en (the shift views
+written again on the release 1.4 layouts, with ``scan_en`` free).
 
 ``placement.png`` is the placed design of 02_placement (cells grey, macros
 hatched), from ``make runs/placement.png``. ``layout.png`` is the routed
