@@ -52,3 +52,25 @@ $(EQUIVALENCE_DIR)/equivalent: $(call sums,$(EQUIVALENCE_DIR)/job.yaml $(EQUIVAL
 	cd -P $(EQUIVALENCE_DIR) && { eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }; }
 	grep -m1 'Verdict: EQUIVALENT' $(EQUIVALENCE_DIR)/run.log
 	touch $@
+
+# Gate against gate: the netlist EQUIVALENCE_GOLDEN against EQUIVALENCE_NETLIST, both
+# without the scan outputs, with no boxes and no synthesis stages.
+.PHONY: equivalence-netlists
+equivalence-netlists: $(EQUIVALENCE_DIR)/equivalent_netlists
+
+$(EQUIVALENCE_DIR)/in/golden.v: $(call sums,$(EQUIVALENCE_GOLDEN) tools/equivalence/remove_ports.tcl)
+	@test -n "$(EQUIVALENCE_GOLDEN)" || { echo "EQUIVALENCE_GOLDEN names no netlist"; exit 1; }
+	mkdir -p $(@D)
+	tclsh tools/equivalence/remove_ports.tcl $(input) $@ $(TOP) scan_out
+
+$(EQUIVALENCE_DIR)/job_netlists.yaml: $(call sums,tools/equivalence/job_netlists.yaml.in tools/equivalence.mk)
+	mkdir -p $(@D)
+	sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(EQUIVALENCE_LIBERTY_LIST)|" \
+	  -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET)|" $(input) > $@
+
+$(EQUIVALENCE_DIR)/equivalent_netlists: $(call sums,$(EQUIVALENCE_DIR)/job_netlists.yaml \
+    $(EQUIVALENCE_DIR)/in/golden.v $(EQUIVALENCE_DIR)/in/netlist.v)
+	rm -f $@
+	cd -P $(EQUIVALENCE_DIR) && { eqcheck --config job_netlists.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }; }
+	grep -m1 'Verdict: EQUIVALENT' $(EQUIVALENCE_DIR)/run.log
+	touch $@
