@@ -665,9 +665,27 @@ $(addprefix signoff-,$(BLOCKS)): signoff-%:
 spare-distance-final: $(FLOW_DIR)/10_final.def
 	$(MAKE) --no-print-directory spare-distance SPARE_INPUT=$(FLOW_DIR)/10_final.def
 
+ifdef BASE_BLOCK
+# At an ECO level the routed netlist is proved against the patched synthesized netlist,
+# which equivalence-synth proves against the patched RTL. The base's synthesis stages
+# that guide the proof against the RTL do not fit the patched RTL. The spare flops
+# that the ECO put to use are first named after the registers they hold, found by
+# their D nets, so that the proof pairs them; only instance names change.
+ECO_NAMED_DIR := $(BUILD_DIR)/eco_names
+$(ECO_NAMED_DIR)/10_final.v: $(call sums,$(FLOW_DIR)/10_final.v $(NETLIST) eco/register_names.py)
+	mkdir -p $(@D)
+	python3 eco/register_names.py $(NETLIST) $(FLOW_DIR)/10_final.v $@ > $(@D)/names.txt \
+	  || { cat $(@D)/names.txt; rm -f $@; exit 1; }
+	cat $(@D)/names.txt
+
+equivalence-final: $(ECO_NAMED_DIR)/10_final.v $(NETLIST)
+	$(MAKE) --no-print-directory equivalence-netlists EQUIVALENCE_GOLDEN=$(NETLIST) \
+	  EQUIVALENCE_NETLIST=$(ECO_NAMED_DIR)/10_final.v EQUIVALENCE_DIR=$(BUILD_DIR)/equivalence_final
+else
 equivalence-final: $(FLOW_DIR)/10_final.v
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/10_final.v \
 	  EQUIVALENCE_DIR=$(BUILD_DIR)/equivalence_final
+endif
 
 # the synthesized netlist against the RTL: at an ECO level, the patched pair
 equivalence-synth: $(NETLIST)

@@ -104,11 +104,13 @@ eco-record: $(BASE_FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.def $(FLOW_DIR)/1
 	grep -A3 '^Endpoint' $(ECO_RECORD_DIR)/paths.txt | grep -v '^--' | head -24
 endif
 
-# The change's own scripts, each made to fail on a bad input: a DEF without nets, and
-# a change that wants a function no net of the base carries.
+# The change's own scripts, each made to fail on a bad input: a DEF without nets, a
+# change that wants a function no net of the base carries, and a new register whose D
+# net reaches no spare flop.
 .PHONY: eco-selftest
 eco-selftest: scripts/def_layers.py eco/eco.py tests/cases/eco/no_nets.def tests/cases/eco/missing_tap.py \
-    build/synth/lanes$(LANES)/$(TOP).v
+    build/synth/lanes$(LANES)/$(TOP).v eco/register_names.py tests/cases/eco/names_patched.v \
+    tests/cases/eco/names_unwired.v
 	@failed=0; \
 	if output=$$(python3 scripts/def_layers.py tests/cases/eco/no_nets.def tests/cases/eco/no_nets.def 2>&1); then \
 	  echo "FAIL def_layers.py passed a DEF without nets"; failed=1; \
@@ -122,5 +124,12 @@ eco-selftest: scripts/def_layers.py eco/eco.py tests/cases/eco/no_nets.def tests
 	else \
 	  grep -q 'carries data_bits_1_and_2' <<< "$$output" && echo "pass eco.py: $$(tail -1 <<< "$$output")" \
 	    || { echo "FAIL eco.py: $$(tail -3 <<< "$$output")"; failed=1; }; \
+	fi; \
+	if output=$$(python3 eco/register_names.py tests/cases/eco/names_patched.v tests/cases/eco/names_unwired.v \
+	    /dev/null 2>&1); then \
+	  echo "FAIL register_names.py named a spare flop that the ECO did not wire"; failed=1; \
+	else \
+	  grep -q '0 flops on eco_freeze_next' <<< "$$output" && echo "pass register_names.py: $$output" \
+	    || { echo "FAIL register_names.py: $$output"; failed=1; }; \
 	fi; \
 	exit $$failed
