@@ -387,8 +387,10 @@ findings.
        netlist with the same change, written by ``eco/eco.py`` from
        ``eco/rev2.py``, and a proof shows it equal to the patched RTL. The
        crossing is listed by the spare flop that holds the ninth bit.
-     - ``make equivalence`` on the patched netlist of both lane counts, and
-       sign-off's equiv, rtl and crossings checks on both ECO levels
+     - ``make equivalence-synth`` on the patched netlist of both lane counts,
+       ``make equivalence-final`` of each routed ECO netlist, its wired spare
+       flops named after their registers, against that netlist, and sign-off's
+       equiv, rtl and crossings checks on both ECO levels
    * - E3
      - A metal-only change cannot add hold buffers. A new path from
        ``apb_pwdata[1]`` to a spare flop was estimated at 20 to 30 ps against

@@ -217,7 +217,7 @@ Under the parent constraints in ``tests/cases/views/parent.sdc`` (func) and
 the worst setup and hold slack of each port group in each view with the flat
 block, and fails if a view reads more than 1 ps optimistic or 10 ps
 pessimistic. On the release 1.4 layouts every view of both revisions reads
-between 0.2 and 4.1 ps pessimistic, in both modes (``runs/30_release.rst``).
+between 0.2 and 4.1 ps pessimistic, in both modes (``runs/32_release.rst``).
 
 Hold at the block's pins
 ------------------------
@@ -382,10 +382,10 @@ the timing views carry. Under the parent constraints of ``make view-check``
 every view of both revisions reads between 0.2 and 5.0 ps pessimistic
 against the flat block, in both modes. Hold is met with a minimum external delay of 0 at
 every port, and the least hold slack beyond the 8 ps uncertainty is 8.9 ps
-at FF and 29.4 ps at SS, and 7.9 ps at FF in revision 2, so the parent must
+at FF and 29.4 ps at SS, and 8.7 ps at FF in revision 2, so the parent must
 not bring its minimum delays into this block below 0. These figures, and the
 scan chain lengths below, come from the release 1.4 layouts
-(``runs/30_release.rst``).
+(``runs/30_release.rst``, ``runs/32_release.rst``).
 
 The scan chains are eight, as in the two-lane block, with seven of 2,262 or
 2,263 flops on ``clk_core`` (the chains of 2,263 invert) and one of 71 on
@@ -430,9 +430,9 @@ modes and chains are the same. The timing views, netlist, parasitics and GDS
 differ, so the parent must time the chip again with the revision-2 views and
 merge the revision-2 GDS.
 
-In release 1.4 revision 2 is signed off at two lanes by the release run, and at
-four lanes, where the change takes three spare buffers as repeaters, by a
-sign-off run of its own (``runs/30_release.rst``).
+In release 1.4 both revisions of both blocks are signed off by one release run
+from a clean checkout; at four lanes the change takes three spare buffers as
+repeaters (``runs/32_release.rst``).
 
 Revision 2 is a metal-only change of the base's routed layout, with no new
 synthesis or placement. A layout ECO connects spare cells of the base to the

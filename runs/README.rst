@@ -375,6 +375,50 @@ wiring. A dash is a figure that the stage reached does not give.
      - 0
      - 0
      - 12,325.9
+   * - `32_release <32_release.rst>`_
+     - 83446fb
+     - 2
+     - GDS, release sign-off, base
+     - 63,877
+     - +34.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 10,194.0
+   * - `32_release <32_release.rst>`_
+     - 83446fb
+     - 2
+     - GDS, release sign-off, revision 2
+     - 63,877
+     - +34.8
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 10,194.0
+   * - `32_release <32_release.rst>`_
+     - 83446fb
+     - 4
+     - GDS, release sign-off, base
+     - 78,878
+     - +32.7
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 12,325.9
+   * - `32_release <32_release.rst>`_
+     - 83446fb
+     - 4
+     - GDS, release sign-off, revision 2 with repeaters
+     - 78,878
+     - +32.7
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 12,325.9
 
 ``signoff.csv`` holds the main figures of the record runs of 30_release for
 the four levels, written by the sign-off command with ``--record`` on the checks
@@ -400,7 +444,7 @@ written again on the release 1.4 layouts, with ``scan_en`` free).
 
 ``placement.png`` is the placed design of 02_placement (cells grey, macros
 hatched), from ``make runs/placement.png``. ``layout.png`` is the routed
-layout of 30_release without the M8 and M9 mesh, from
+layout of 32_release without the M8 and M9 mesh, from
 ``make runs/layout.png``, and ``layout_dsc_culler_quad.png`` that of the
 four-lane block in the same run, from
 ``make BLOCK=dsc_culler_quad runs/layout_dsc_culler_quad.png``.
