@@ -330,7 +330,8 @@ clean-flow:
 .PHONY: ci signoff-function check-placed check-floorplan check-floorplan-selftest
 
 CI_STEPS_dsc_culler := signoff-function place check-placed equivalence early check-floorplan \
-  check-floorplan-selftest scan-shift reset-x release-equivalence hold-band-selftest spare-distance-selftest
+  check-floorplan-selftest scan-shift reset-x release-equivalence hold-band-selftest spare-distance-selftest \
+  vt-share-selftest
 CI_STEPS_dsc_culler_quad := signoff-function place check-placed equivalence early check-floorplan \
   release-equivalence
 CI_STEPS_dsc_culler_eco := eco-sources eco-selftest signoff-function equivalence-synth early
@@ -461,6 +462,61 @@ spare-distance-selftest: $(FLOW_DIR)/6_detail_place.def scripts/spare_distance.t
 	  else \
 	    echo "FAIL $$name: expected $$expected, got exit $$status:"; \
 	    tail -3 $(SPARE_SELFTEST_DIR)/$$name.log; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# SLVT share of the standard cells, counted as synthesis counts them, on the placed
+# design unless VT_INPUT names another DEF or database. The specification allows SLVT
+# on at most 32% of the cells. Each self-test case edits the placed DEF or lowers the
+# limit, and must fail with the line in its file expected.
+.PHONY: vt-share vt-share-final vt-share-selftest
+VT_INPUT ?= $(FLOW_DIR)/6_detail_place.def
+VT_LIMIT ?= 32
+VT_CHECK := FLOW_SETTINGS=flow/settings.tcl $(LAYOUT) scripts/vt_share.tcl
+VT_CASES := $(patsubst %/expected,%,$(sort $(wildcard tests/cases/vt_share/*/expected)))
+VT_SELFTEST_DIR ?= $(BUILD_DIR)/vt_share_selftest
+
+vt-share: $(VT_INPUT) scripts/vt_share.tcl $(FLOW_SETTINGS)
+	mkdir -p $(FLOW_DIR)/logs
+	@log=$(FLOW_DIR)/logs/vt_share_$(basename $(notdir $<)).log; \
+	INPUT=$< LIMIT=$(VT_LIMIT) $(VT_CHECK) > $$log 2>&1; \
+	status=$$?; \
+	grep -q '^PASS' $$log || status=1; \
+	grep -E '^(FAIL|PASS|cells|slvt)' $$log || tail -20 $$log; \
+	exit $$status
+
+vt-share-final: $(FLOW_DIR)/10_final.def
+	$(MAKE) --no-print-directory vt-share VT_INPUT=$(FLOW_DIR)/10_final.def
+
+vt-share-selftest: $(FLOW_DIR)/6_detail_place.def scripts/vt_share.tcl $(FLOW_SETTINGS) \
+    $(wildcard tests/cases/vt_share/*/*)
+	@rm -rf $(VT_SELFTEST_DIR); mkdir -p $(VT_SELFTEST_DIR); \
+	[ -n "$(VT_CASES)" ] || { echo "FAIL no cases in tests/cases/vt_share"; exit 1; }; \
+	if ! INPUT=$< LIMIT=$(VT_LIMIT) $(VT_CHECK) > $(VT_SELFTEST_DIR)/unedited.log 2>&1 \
+	    || ! grep -q '^PASS' $(VT_SELFTEST_DIR)/unedited.log; then \
+	  echo "FAIL the unedited $< fails, see $(VT_SELFTEST_DIR)/unedited.log"; exit 1; \
+	fi; \
+	failed=0; \
+	for case in $(VT_CASES); do \
+	  name=$$(basename $$case); \
+	  input=$<; \
+	  limit=$(VT_LIMIT); \
+	  if [ -f $$case/edit.tcl ]; then \
+	    input=$(VT_SELFTEST_DIR)/$$name.def; \
+	    tclsh $$case/edit.tcl $< $$input > $(VT_SELFTEST_DIR)/$$name.edit.log 2>&1 \
+	      || { echo "FAIL $$name: the edit does not apply"; tail -3 $(VT_SELFTEST_DIR)/$$name.edit.log; failed=1; continue; }; \
+	  fi; \
+	  [ -f $$case/limit ] && limit=$$(cat $$case/limit); \
+	  INPUT=$$input LIMIT=$$limit $(VT_CHECK) > $(VT_SELFTEST_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  expected=$$(cat $$case/expected); \
+	  if [ $$status -ne 0 ] && grep -qE -- "$$expected" $(VT_SELFTEST_DIR)/$$name.log; then \
+	    echo "pass $$name: $$(grep -m 1 -E -- "$$expected" $(VT_SELFTEST_DIR)/$$name.log)"; \
+	  else \
+	    echo "FAIL $$name: expected $$expected, got exit $$status:"; \
+	    tail -3 $(VT_SELFTEST_DIR)/$$name.log; \
 	    failed=1; \
 	  fi; \
 	done; \
@@ -618,9 +674,9 @@ power-breakdown-selftest: scripts/power_breakdown.tcl
 # Sign-off of the level: the command itself, then the project's own checks on the final layout.
 .PHONY: signoff
 SIGNOFF_STEPS := signoff-run equivalence-final clock-report stall-paths scan-shift-final reset-x \
-  check-floorplan-final view-check spare-distance-final
+  check-floorplan-final view-check spare-distance-final vt-share-final
 SIGNOFF_STEPS_ECO := signoff-run equivalence-synth equivalence-final clock-report stall-paths scan-shift-final \
-  reset-x-netlist bench-netlist check-floorplan-final view-check eco-record
+  reset-x-netlist bench-netlist check-floorplan-final view-check eco-record vt-share-final
 
 SIGNOFF_DIR := build/signoff_steps
 
