@@ -247,19 +247,20 @@ transfer. Either may be released first.
    * - ``rst_core_n``
      - 44 ns
      - Every job, context, ray slot, queue pointer, outstanding count,
-       reservation, bank state and word count, the stall register, the
-       counters and the core copy of the configuration. SRAM contents are
-       kept.
+       reservation, bank state and word count, the partial descriptor in the
+       intake, the stall register, the counters and the core copy of the
+       configuration. SRAM contents are kept.
    * - ``rst_apb_n``
      - 44 ns
      - The APB-side registers, which return to their reset values and are
        sent to the core after the release.
 
-While ``rst_core_n`` is asserted and until its release is synchronized, the
-ray, descriptor and fill ports refuse transfers and ``cand_valid`` is low, so
-the neighbouring blocks need no reset sequencing of their own. During an APB
-reset ``apb_pready`` is low. The behaviour of each reset alone and together is
-given in ``doc/specification.rst`` (Resets) and ``doc/interface.rst``.
+While ``rst_core_n`` is asserted and until one edge after its release is
+synchronized, the ray, descriptor and fill ports refuse transfers and
+``cand_valid`` is low, so the neighbouring blocks need no reset sequencing of
+their own. During an APB reset ``apb_pready`` is low. The behaviour of each
+reset alone and together is given in ``doc/specification.rst`` (Resets) and
+``doc/interface.rst``.
 
 Scan
 ----

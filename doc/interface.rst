@@ -379,8 +379,8 @@ The two revisions of the block differ only in ``ID`` and ``CONTROL[1]``.
      - ``STALL_THRESHOLD``
      - RW
      - 112
-     - [6:0] leaf-queue stall threshold. A written value is clamped to 1 to
-       127, and reads return the clamped value.
+     - [6:0] leaf-queue stall threshold. All 32 written bits, as an unsigned
+       number, are clamped to 1 to 127, and reads return the clamped value.
    * - 0x00C
      - ``CONTROL``
      - RW
@@ -472,8 +472,9 @@ force by then.
 Resets
 ======
 
-Each reset must be asserted for at least 44 ns, four periods of each clock,
-for which the specification gives the derivation.
+Each reset must be asserted for at least four periods of each clock added
+together, which is 44 ns at the rated periods. The specification gives the
+derivation.
 
 .. list-table::
    :header-rows: 1
@@ -485,9 +486,9 @@ for which the specification gives the derivation.
    * - ``rst_core_n`` alone
      - ``ray_ready``, ``desc_ready``, ``fill_ready`` and ``cand_valid`` fall
        with the assertion, without waiting for a clock edge, and stay low until
-       the release has passed the two-flop synchronizer. No transfer takes
-       place before the third rising edge of ``clk_core`` after
-       ``rst_core_n`` rises. The APB port keeps working.
+       one edge after the release has passed the two-flop synchronizer. No
+       transfer takes place before the fourth rising edge of ``clk_core``
+       after ``rst_core_n`` rises. The APB port keeps working.
      - Counters clear. ``STATUS[0]`` reads 1. ``STALL_THRESHOLD`` and
        ``CONTROL`` keep their APB-side values and are resent to the core
        after the release, and no root is admitted before they arrive. The

@@ -212,8 +212,9 @@ follows.
      - -infinity
      - -max
 
-Zero times infinity is 0. This case does not reach a result, because a
-non-finite setup value makes the job special.
+Zero times infinity is 0. A finite FP32 input beyond max converts to an
+interval with an infinite bound, which alone does not make a job special, and
+a product of such a bound with 0 is 0.
 
 An FP32 input v enters as the interval ``[RD(v), RU(v)]``. A NaN or infinity
 becomes non-finite and marks its job special. An FP32 subnormal is a tiny
@@ -557,14 +558,25 @@ the cycles of its sustained window. The goal is at least 0.95.
    * - Jobs
      - 48, every one with a four-level pyramid (85 words)
    * - Geometry
-     - Triangle sides of 2 to 6, displacement scale 3.5 times the side and
-       bias minus half the scale, displacement vectors along the normal with
-       up to 0.03 of jitter, and a ray leaning 0.4 off the normal that hits
-       its base triangle at a random point, t-max 1000
+     - Drawn in a frame whose z axis is the nominal normal, from one length s,
+       uniform in 2 to 6. Vertex 0 is at the origin, vertex 1 at
+       (s, s y1, s z1) and vertex 2 at (s x2, s, s z2), with y1 uniform in
+       -0.2 to 0.2, x2 in -0.2 to 0.5, and z1 and z2 in -0.1 to 0.1. Each
+       displacement vector is (e, f, 1), with e and f uniform in -0.03 to
+       0.03. The scale is 3.5 s and the bias -1.75 s. The ray hits the
+       triangle at barycentric (u, v), uniform with u and v in 0.02 to 0.96
+       and u + v at most 0.98. Its direction is L (0.4 cos phi,
+       0.4 sin phi, 1), so it leans 0.4 across the normal for 1 along it,
+       with phi uniform in 0 to 2 pi and L in 0.5 to 2. Its origin is the hit
+       point less (1.75 s + g) (0.4 cos phi, 0.4 sin phi, 1), with g uniform
+       in 3 to 8, and t-max is 1000. The frame is then mapped to the world by a
+       random order of the axes, a random sign for each and a shift uniform in
+       -8 to 8 on each
    * - Pyramid ranges
      - Each child's range is 0.5 plus or minus 2 x 2^-level of full scale,
-       clamped to [0, 1] and widened by up to 0.02, which keeps about two
-       of the four children of every parent
+       and each of its two bounds is moved outward by its own uniform random
+       amount of up to 0.02 of full scale and clamped to [0, 1]. This keeps
+       about two of the four children of every parent
    * - Pyramid reuse
      - 12 consecutive descriptors per pyramid, the first one flagged, four
        pyramids
@@ -689,6 +701,10 @@ In func mode the two clocks are asynchronous. In shift mode they are
 synchronous, with the same 10 ns period and rising edges aligned at the ports,
 so the scan ports and chains of both clocks are timed.
 
+Either clock may run slower than its period above, in any ratio to the other.
+Each reset then lasts at least four periods of each clock added together, and
+the edge figures of Reset windows hold at the periods above only.
+
 Configuration writes reach the core by a four-phase request and acknowledge
 handshake over two-flop synchronizers (``dsc_sync``), and the data is held
 until it is acknowledged. Counter reads take a snapshot by the same handshake
@@ -718,11 +734,12 @@ pyramids holds across a core reset.
      - Effect
    * - ``rst_core_n`` alone
      - Clears every job, context, ray slot, queue pointer, outstanding count,
-       reservation, bank state and word count, the stall register, the
-       counters and the core copy of the configuration. SRAM contents are kept.
-       The ray, descriptor and fill ports refuse transfers and ``cand_valid`` is
-       low from the assertion until the release is synchronized. The APB side
-       keeps its registers. After the release the APB side sends the whole
+       reservation, bank state and word count, the partial descriptor in the
+       intake, the stall register, the counters and the core copy of the
+       configuration. SRAM contents are kept. The ray, descriptor and fill
+       ports refuse transfers and ``cand_valid`` is low from the assertion
+       until one edge after the release is synchronized. The APB side keeps
+       its registers. After the release the APB side sends the whole
        configuration again, and admission waits until it has arrived.
    * - ``rst_apb_n`` alone
      - Returns the APB-side registers to their reset values and holds
@@ -755,11 +772,13 @@ In revision 2, ``CONTROL[1]`` (``FREEZE_COUNTERS``) holds every counter while it
 is in force. It is written like ``ACCEPT_ALL`` and travels to the core in the
 same configuration transfer as ``ACCEPT_ALL`` and the threshold, as bit 8 of
 the transfer's data register. The core keeps its own copy, which masks every
-counter's registered event. The last event counted is one registered at the
-``clk_core`` edge that loads the freeze, and it is counted at the next edge.
-Events registered later are never counted, also not after the freeze is
-cleared. When a freeze is cleared, counting resumes with the events registered
-at the edge after the load.
+counter's event. A port transfer at edge e sets its event flop at e (for
+example ``ray_accepted`` or ``error_framing``), the counters' event register
+takes it through the mask at e + 1, and the count moves at e + 2. A transfer
+at edge e is therefore counted unless the freeze is in force after edge e.
+With the freeze loaded at edge L, the last transfer counted is the one at
+L - 1, and after a clear loaded at L the first is the one at L. Transfers made
+while the freeze is in force are never counted, also not after it is cleared.
 
 The APB write completes only after the core's acknowledge has crossed back into
 ``clk_apb``, so the freeze is in force and its last increment made when the
@@ -799,32 +818,33 @@ the wider ranges.
 
 *Core reset alone.* The counters and the core copy clear with the reset, so the
 counters hold 0 until the release. The release passes the core reset
-synchronizer at edge 2, and the ports open at edge 3. The APB side sees the
-synchronized release through its own two flops at the second ``clk_apb`` edge
-after edge 2 and launches the resend at the third. The request then takes two
-synchronizer flops and the load one more edge. With the first ``clk_apb`` edge
-after edge 2 falling in the k-th core cycle after it (k = 1 to 11), the core
-copy loads at edge 26 + k. The events registered from edge 3 to that edge are
-counted while ``CONTROL[1]`` may read 1. In simulation, with an event in every
-cycle, ``RAYS`` read 2 less than the load edge. Only ``RAYS`` and
-``ERR_FRAMING`` can count in this window, because every other event needs an
-admitted job, which waits for the same resend, or needs 86 fill words, which
+synchronizer at edge 2, and the ports take their first transfer at edge 4. The
+APB side sees the synchronized release through its own two flops at the second
+``clk_apb`` edge after edge 2 and launches the resend at the third. The request
+then takes two synchronizer flops and the load one more edge. With the first
+``clk_apb`` edge after edge 2 falling in the k-th core cycle after it (k = 1 to
+11), the core copy loads at edge 26 + k. The transfers from edge 4 to the edge
+before the load are counted while ``CONTROL[1]`` may read 1, so a counter with
+a transfer at every edge, such as ``ERR_FRAMING`` under a stream of beats
+without the first-beat marker, reads 4 less than the load edge. Only ``RAYS``
+and ``ERR_FRAMING`` can count in this window, because every other event needs
+an admitted job, which waits for the same resend, or needs 86 fill words, which
 take longer than the window. Once the resend lands the counters hold again,
 with those rays and dropped beats in them. ``STATUS`` reads 0 only after the
 resend's handshake has closed, so software that waits for ``STATUS`` = 0 after
 a core reset finds the freeze in force again.
 
-*APB reset alone.* ``CONTROL`` reads 0 as soon as the port answers, but the core
-copy keeps the freeze through the reset, and events in that time are not
+*APB reset alone.* ``CONTROL`` reads 0 as soon as the port answers, but the
+core copy keeps the freeze through the reset, and events in that time are not
 counted. The APB side leaves reset at the second ``clk_apb`` edge after the
 release and launches the resend at the third, and the core copy loads at the
-third ``clk_core`` edge after that. The counters count from the next edge. If
-the reset interrupted a configuration transfer, the core holds the freeze of
-either the earlier value or the interrupted write until the resend.
+third ``clk_core`` edge after that. The transfers from the load edge on are
+counted. If the reset interrupted a configuration transfer, the core holds the
+freeze of either the earlier value or the interrupted write until the resend.
 
 *Both resets.* Both copies clear and the single resend carries 0, so the
-counters clear and count from edge 3 of the core release as in revision 1. A
-freeze must be written again.
+counters clear and count from the first transfer at edge 4 of the core release,
+as in revision 1. A freeze must be written again.
 
 *Transfers that meet.* A write and a counter read never overlap on APB. A
 counter read that completes after a write that sets the freeze returns a value
