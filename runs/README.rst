@@ -419,6 +419,50 @@ wiring. A dash is a figure that the stage reached does not give.
      - 0
      - 0
      - 12,325.9
+   * - `33_slvt_share <33_slvt_share.rst>`_
+     - 13c66c1
+     - 2
+     - GDS, release sign-off, base
+     - 63,877
+     - +34.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 10,194.0
+   * - `33_slvt_share <33_slvt_share.rst>`_
+     - 13c66c1
+     - 2
+     - GDS, release sign-off, revision 2
+     - 63,877
+     - +34.8
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 10,194.0
+   * - `33_slvt_share <33_slvt_share.rst>`_
+     - 13c66c1
+     - 4
+     - GDS, release sign-off, base
+     - 78,878
+     - +32.7
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 12,325.9
+   * - `33_slvt_share <33_slvt_share.rst>`_
+     - 13c66c1
+     - 4
+     - GDS, release sign-off, revision 2 with repeaters
+     - 78,878
+     - +32.7
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 12,325.9
 
 ``signoff.csv`` holds the main figures of the record runs of 30_release for
 the four levels, written by the sign-off command with ``--record`` on the checks
