@@ -234,9 +234,10 @@ FF with the views.
 Resets and bring-up
 -------------------
 
-Each reset must be asserted for at least 44 ns, which is long enough for the
-request and acknowledge between the clocks to settle in both domains during a
-transfer. Either may be released first.
+Each reset must be asserted for at least four periods of each clock added
+together, 44 ns at the rated periods, which is long enough for the request and
+acknowledge between the clocks to settle in both domains during a transfer.
+Either may be released first.
 
 .. list-table::
    :header-rows: 1
@@ -245,13 +246,13 @@ transfer. Either may be released first.
      - Minimum length
      - Clears
    * - ``rst_core_n``
-     - 44 ns
+     - 44 ns at the rated periods
      - Every job, context, ray slot, queue pointer, outstanding count,
        reservation, bank state and word count, the partial descriptor in the
        intake, the stall register, the counters and the core copy of the
        configuration. SRAM contents are kept.
    * - ``rst_apb_n``
-     - 44 ns
+     - 44 ns at the rated periods
      - The APB-side registers, which return to their reset values and are
        sent to the core after the release.
 
